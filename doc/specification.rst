@@ -1,0 +1,575 @@
+Specification
+=============
+
+Poerava-TCSPC is the event router and histogrammer of a 32-channel spectral
+FLIM detector. Photon micro-times arrive from 32 TDC channels on ``tclk``. Each
+event is corrected, binned into 128 bins of the laser period, routed to one of
+four histogram banks and counted in a 16-bit saturating bin of the filling
+page. A pixel marker closes the page, which is then read out and cleared over a
+32-bit stream on ``oclk`` while the next pixel fills the other page. The block
+is built in IHP SG13G2 for a 120 MHz histogram clock. What is seen at its
+ports and registers is defined in the Interface document.
+
+Levels
+------
+
+The design has two levels. The hardened slice ``tcspc_slice`` is placed four
+times (``u_slice0`` to ``u_slice3``) under the top level ``tcspc_top``. Slice n
+serves channels 8n to 8n+7 and holds bank n, a quarter of each page. It
+contains the eight front ends, the transfer of events into ``hclk`` and two page
+units of two SRAMs each. The top contains the channel queues, the four bank
+allocators with their crossbar, page control, the drain with its FIFO, the
+readout and the register ring.
+
+The slice ports are listed in the Interface document, section Slice boundary.
+Every ``hclk`` signal that crosses the boundary is registered on both sides. The
+TDC ports are the only ``tclk`` signals at the boundary, and they run straight
+from the north edge of the die into the slices.
+
+Clocks and modes
+----------------
+
+===========  =================  ==========================================  ==========
+clock        period             source                                      used in
+===========  =================  ==========================================  ==========
+``hclk``     25/3 ns (120 MHz)  pad, module synthesizer, three times the    slice, top
+                                40 MHz laser rate
+``tclk``     12.5 ns (80 MHz)   pad, same synthesizer, twice the laser      slice, top
+                                rate
+``oclk``     10 ns (100 MHz)    pad, link clock of the module FPGA,         top
+                                asynchronous
+``rclk``     50 ns (20 MHz)     register ring, asynchronous                 top
+===========  =================  ==========================================  ==========
+
+The rising edges of ``hclk`` and ``tclk`` coincide every 25 ns. The two are
+related clocks, timed in both directions with no exception between them. Their
+closest edges are 4.17 ns apart in either direction, and hold is checked at the
+common edge. The SDC gives the ``hclk`` period as ``[expr {25.0 / 3}]``. With a
+rounded value such as 8.333 ns the third ``hclk`` edge would fall 1 ps before
+the ``tclk`` edge at 25 ns, and the timer would check that pair of edges
+against 1 ps.
+
+======  =============  ===========  ===================================================
+mode    ``test_mode``  ``scan_en``  clocks
+======  =============  ===========  ===================================================
+func    0              0            as in the table above
+shift   1              1            every clock port carries the 25 MHz (40 ns) tester
+                                    clock with one waveform
+======  =============  ===========  ===================================================
+
+Timing targets
+--------------
+
+=============================================  ==========================================
+target                                         value
+=============================================  ==========================================
+setup                                          slow corner (1.08 V, 125 C), 5% OCV, both
+                                               modes
+hold                                           slow, typical and fast corners, both modes
+setup uncertainty                              3% of each period (0.25 ns on ``hclk``)
+hold uncertainty                               50 ps
+clock skew in each domain                      0.6 ns
+clock insertion inside a slice                 2.7 ns
+clock insertion from a clock port of the top   5.1 ns
+``hclk`` against ``tclk`` at every crossing    within 0.5 ns
+register pair
+hold buffers, share of standard-cell area      below 8% in the slice, 10% in the top
+=============================================  ==========================================
+
+Paths across the slice boundary are budgeted with 60% of the period outside
+the slice and 40% inside. Inside, an ``hclk`` port needs only the wire from the
+pin to the register beside it. Outside, the wires cross the strip from the
+allocators under slices 1 and 2 to the pins of slices 0 and 3, about 1.4 mm,
+and need repeaters. At ``hclk`` the split gives 5.0 ns outside and 3.3 ns
+inside. The TDC ports are budgeted in the same way on ``tclk``.
+
+Hold buffers are reported separately for cross-domain, macro and scan paths,
+because the classes have different causes. The ``tclk`` and ``hclk`` transfers need
+hold fixing at the fast corner, the SRAM clock pins arrive late against their
+address and data registers, and the scan chains cross four domains and the
+slice boundaries.
+
+Data flow and latency
+---------------------
+
+The latency of an event is counted in ``hclk`` cycles from the ``tclk`` edge
+that captures ``tdc_valid`` to the ``hclk`` edge at which the SRAM samples the
+write of its bin. The column "at" gives the edge that loads the stage, with no
+contention on the way.
+
+=====  ================================================  =================  =====  ======  ====
+stage  function                                          unit               clock  cycles  at
+=====  ================================================  =================  =====  ======  ====
+F0     port register                                     ``front_end``      tclk   0       0
+F1     dither removal, shift, one step into the period   ``front_end``      tclk   1.5     1.5
+F2     scale to 128 bins and clamp                       ``front_end``      tclk   1.5     3
+X      phase-qualified capture, slice output register    ``event_xfer``     hclk   1 max.  4
+Q      window check and enqueue                          ``channel_queue``  hclk   1       5
+A      round-robin grant, crossbar register with page    ``bank_alloc``     hclk   1       6
+       bit and map copy of the filling page
+P1     bank input register                               ``page_unit``      hclk   1       7
+P2     port A samples the read address                   ``page_unit``      hclk   1       8
+P3     read data captured at the SRAM pins               ``page_unit``      hclk   1       9
+P4     forwarded saturating increment                    ``page_unit``      hclk   1       10
+W      port B samples the write                          ``page_unit``      hclk   1       11
+=====  ================================================  =================  =====  ======  ====
+
+The total of 11 cycles is held against the limit of 14 cycles. The remaining 3
+cycles are kept for repeater registers on the long wires of the top, and any
+stage that is added is entered in this table. X takes a full cycle when F0 was
+loaded on a common edge and half a cycle otherwise.
+
+Two loops must close in one ``hclk`` cycle. The allocation loop runs from the
+queue heads through the requests, the four 32-input round-robin arbiters and the
+pops back to the next heads. It is kept shallow with registered heads, a
+request that is a 2-bit add and compare, a fast priority structure in the
+arbiter and a crossbar built as an AND-OR of one-hot grants. The increment
+loop runs from P4 through the forwarding multiplexer and the incrementer back
+into P4. Its address matches are formed one cycle earlier from registered
+addresses, so P4 only selects and increments.
+
+Each bank takes one increment per ``hclk`` cycle. Traffic spread over channels
+and bins uses all four banks, while traffic aimed at one bank is limited to
+one event per cycle. The queues absorb short bursts.
+
+Front end
+---------
+
+Each front end (module ``front_end``) serves one channel. It drives
+``tdc_dither`` from an 8-bit LFSR register, whose sequence is given in the
+Interface document, section TDC channels, and keeps the last four codes in a
+shift register. The TDC latency is counted between registers of the block,
+from the edge at which the ``tdc_dither`` register loads a code to the F0 edge
+that captures the conversion made with it. The code that leaves the history at
+an F0 edge therefore belongs to the conversion captured at that edge, and it is
+registered with it.
+
+F1 forms ``t - d + s`` as a 14-bit signed value and brings it into the period
+with one conditional add or subtract of ``P``. A result that is still outside
+the period marks the conversion invalid, and it goes no further. F2 multiplies
+the 12-bit remainder by the 16-bit scale and keeps product bits 22 to 16. A set
+product bit above bit 22 clamps the bin to 127, which happens only when the
+scale written is larger than 2^23/P. F2 computes only the product bits that the
+bin needs, because a full 12 by 16 multiply takes most of the ``tclk`` period at
+the slow corner.
+
+F1 and F2 take all operands from ``tclk`` registers. The module
+``slice_config`` registers ``cfg_*`` on ``hclk`` at the boundary and copies
+them into ``tclk`` registers with no logic between, so the 4.17 ns
+``hclk`` to ``tclk`` paths carry only a wire. ``clear_done`` gets a ``tclk``
+copy in the same way. A channel ignores ``tdc_valid`` while its enable is off,
+while ``trst_n`` is asserted and until ``clear_done``.
+
+The module ``event_xfer`` holds an ``hclk`` phase counter (modulo 3) and a
+``tclk`` phase counter (modulo 2). Their resets release on a common edge, so
+phase 0 of both marks the common edge. The X register, which drives
+``ev_valid`` and ``ev_bin``, loads the F2 register at ``hclk`` phases 1 and 2,
+which follow a ``tclk`` edge by 8.33 ns and 4.17 ns. At phase 0 the F2 register
+changes on the same edge, and X loads valid 0. Each event therefore gives one
+``ev_valid`` pulse.
+
+Bank and memories
+-----------------
+
+Bin b of channel c lies in bank ``(b + map[c]) mod 4`` at bank address
+``32c + floor(b/4)``, where ``map[c]`` is the channel's field of
+``BANK_MAP``. A page of 4,096 bins gives each bank 1,024 addresses. The four
+bins 4g to 4g+3 of channel c lie at address 32c+g in the four banks, so one
+drain address yields two beats of the stream.
+
+Each slice holds four ``RM_IHPSG13_2P_512x16_c2_bm_bist`` SRAMs behind the
+wrapper ``sram_2p512x16``, which ties the BIST inputs to 0, ``A_DLY`` and
+``B_DLY`` to 1 and the bit masks to all ones. They form two page units
+(``u_page_unit0`` for page 0, ``u_page_unit1`` for page 1) of two SRAMs each.
+Address bit 9 selects ``u_sram_lo`` (addresses 0 to 511) or ``u_sram_hi``
+(512 to 1023). Port A reads and port B writes, both on ``hclk``.
+
+====================  ===========================  ======================  ==============================
+operation             selected by                  port A                  port B
+====================  ===========================  ======================  ==============================
+increment             ``bk_valid``, ``bk_page``    read at P2              write of the new count at W
+drain                 ``dr_valid``, ``dr_page``    read one cycle after    write of 0 one cycle after the
+                                                   the input register      read
+clear after reset     release of ``hrst_n``        idle                    write of 0 at every address, all
+                                                                           four SRAMs in parallel
+====================  ===========================  ======================  ==============================
+
+A page unit has no role input. It increments whatever page ``bk_page`` names
+and drains whatever page ``dr_page`` names. Since the page is chosen at grant,
+the two pages do not interleave at a slice, but the slice does not rely on it.
+The top keeps the spacing rules of the Interface document, section Slice
+boundary. They follow from the pipeline, because the first drain read of a page
+must come after the write of its last increment, and the first increment after
+a drain must read after the last zero has been written.
+
+The SRAM has no collision logic, and its read data are undefined when port B
+writes the address that port A reads on the same edge. The read of an event in
+P3 cannot see the writes of the three events ahead of it. The event in P4 writes
+at the next edge, the one in P5 was written at the edge that loaded this P3,
+and the one in P6 was written on the edge of this read, which is the collision
+case. P5 and P6 are delayed copies of P4 (valid, address and count). P4 takes
+the newest matching count of P4, P5 and P6, in that order, or else the read
+data, and saturates the increment. The valid bits shift every cycle and are
+cleared only by reset. A swap does not clear them, because an entry has left P6
+three cycles after its write, long before its page can be incremented again.
+
+The drain read uses the same P3 register. The ``dr_data`` output register
+selects one of the four captures by page and address bit 9. P3 has no logic in
+front of it and is placed at the SRAM data pins, because the clock-to-output
+time of the SRAM at the slow corner is 6.42 ns of the 8.33 ns cycle.
+
+After ``hrst_n`` is released, port B writes 0 at all addresses of the four
+SRAMs in parallel, one address per cycle. ``clear_done`` then rises from a
+register and stays high until the next reset.
+
+Top units
+---------
+
+=================  =========  ===========================================================
+unit               instances  function
+=================  =========  ===========================================================
+``clock_reset``    1          reset synchronizers of the four domains, common-edge release
+                              of ``hclk`` and ``tclk``, link reset sequence, ``phase_ok``,
+                              ``test_mode`` bypass
+``ring_master``    1          ring node on ``rclk``, four-phase handshake into ``hclk``,
+                              register file, ``OVERRUN``, ``ABORT`` and ``DROP_COUNT``
+``channel_queue``  32         window check, FIFO of ``QUEUE_DEPTH`` 7-bit bins, drop pulse
+``bank_alloc``     4          requests with the map copy of the filling page, 32-input
+                              round-robin arbiter, crossbar register with the page bit
+``page_ctrl``      1          marker synchronizers, swap, held marker, line flag, map copy
+                              per page, overrun pulse, drain start
+``drain_ctrl``     1          read-and-clear sweep, credit, reorder into beats, abort count
+                              and discard after a link reset
+``drain_fifo``     1          asynchronous FIFO from ``hclk`` to ``oclk``
+``readout``        1          ``ro_*`` stream on ``oclk``
+=================  =========  ===========================================================
+
+An event is dropped when its queue holds ``QUEUE_DEPTH`` entries at the start
+of the cycle. A pop in the same cycle does not make room. ``QUEUE_DEPTH`` is a
+parameter of ``tcspc_top`` between 2 and 6, 4 by default. It is set after the
+first synthesis to bring the top nearest its planned size, but not below the
+depth at which the workload run drops nothing.
+
+The configuration words of the register file are clocked through
+``clock_gate`` wrappers, one for each word, enabled by a write to that word.
+The counters take one-cycle pulses from ``page_ctrl``, ``drain_ctrl`` and the
+queues. A pulse in the cycle of a clearing write is lost, because the clear
+wins.
+
+Page swap and drain
+-------------------
+
+An event is counted in the page that is filling in the cycle its bank grants
+it. At that edge the crossbar register takes the filling-page bit along with
+the bin. The request that won was formed with the map copy of the filling page
+(bank ``(bin[1:0] + map_fill[c]) mod 4``), and the page bit and its map copy
+change on the same edge, so a request and its page always agree. The queues
+hold only the bin. When a
+page is closed, its last increment is therefore at most in the crossbar
+register, and nothing after allocation can stall.
+
+``mark_pixel`` and ``mark_line`` pass through ``sync_2ff`` into ``hclk`` and
+through edge detectors that reset to the asserted state, so a marker held high
+through reset is not an edge. A pixel marker swaps the pages when no drain is
+in progress and all four slices report ``clear_done``. The clear after reset
+counts as a drain, so the first swap waits for it. A pixel marker that arrives
+during a drain is held, one deep, and makes the swap when the drain ends. One
+that arrives while another is held gives an overrun pulse. At each swap the map
+copy of the new filling page is loaded from ``BANK_MAP``.
+
+The line flag pairs as the Interface document, section Histogram pages,
+describes. ``page_ctrl`` stores it with the held pixel marker, or with the page
+that its marker has already closed. A swap delayed by a drain then takes the
+flag paired with its marker and not that of the next pixel.
+
+The drain of the closed page starts a fixed number of cycles after the swap,
+counted so that its first address reaches the slices no earlier than the
+spacing rule allows after the last increment that can still be in flight. An
+assertion in ``page_ctrl`` checks that no increment of the draining page is
+issued after that. The sweep presents ``dr_valid``, ``dr_addr`` (0 to 1,023)
+and ``dr_page`` to all four slices together, one address per cycle while
+credit allows. Credit is the number of free FIFO entries less the reads in
+flight.
+
+The four ``dr_data`` returns are registered in the top and reordered with the
+map copy of the drained page. For address a, with channel c = a[9:5] and group
+g = a[4:0], bin 4g+k lies in bank ``(k + map[c]) mod 4``. Beat 0 carries bins
+4g and 4g+1, beat 1 carries bins 4g+2 and 4g+3, and both are written into one
+FIFO entry ``{line, last, beat 1, beat 0}``. The readout sends beat 0 first.
+The drain is busy from the swap until the sweep has presented its last address
+and the spacing rule has passed. A held marker can swap from then on.
+
+The FIFO holds 8 entries of two beats and uses 4-bit Gray pointers through
+``sync_2ff`` in both directions. A pointer moves at most one step per cycle of
+its clock, since the write side writes at most one entry per ``hclk`` cycle and
+the read side takes two ``oclk`` cycles per entry. The credit loop runs from the
+readout freeing an entry, through the read pointer synchronizer, the drain
+address register and the six stages from the slice input register to the FIFO
+write, and back through the write pointer synchronizer. It lasts about 100 ns,
+or 10 beats at one beat per ``oclk`` cycle. The 16 beats of the FIFO cover it
+with 6 beats of margin, so a page leaves at the full stream rate.
+
+With ``ro_ready`` held high a page leaves in 2,048 ``oclk`` cycles, which is
+20.48 us. A swap is followed by about 10 ``hclk`` cycles up to the first FIFO
+write (the wait for the spacing rule, the read path and the top input register)
+and 3 ``oclk`` cycles up to the first valid beat (the write pointer
+synchronizer and the readout register), 0.11 us in all. The shortest dwell
+without an overrun is therefore at most 20.6 us, within the 21 us required.
+When markers come that fast the held marker swaps as soon as the sweep ends,
+while the last beats of the page still wait in the FIFO, so part of the 0.11 us
+overlaps the previous page. The queues do not enter this figure, because events
+that wait in them at a swap are counted in the new page.
+
+Resets
+------
+
+================  ===================================  ===============================================
+input             internal resets                      effect
+================  ===================================  ===============================================
+``rst_n``         ``hrst_n``, ``trst_n``, ``orst_n``,  asserts all resets asynchronously. ``hrst_n``
+                  ``rring_n``, ``rnode_n``             and ``trst_n`` release together on a common
+                                                       edge, the others through ``reset_sync``. The
+                                                       slices then clear both pages.
+``link_rst_n``    ``orst_n``, ``link_rst_h``           asserts ``orst_n`` asynchronously. The ``hclk``
+                                                       side acts on ``link_rst_h``, a copy through
+                                                       ``sync_2ff``.
+``ring_rst_n``    ``rnode_n``                          clears the ring node except the address, data
+                                                       and write registers of a request, which only
+                                                       ``rring_n`` clears
+================  ===================================  ===============================================
+
+``hclk`` and ``tclk`` have no separate reset input. Only ``rst_n`` resets them,
+because their phase counters must stay aligned. Every flip-flop has an
+asynchronous reset from the reset of its domain, and the ``hclk`` and ``tclk``
+resets reach the slices as ``hrst_n`` and ``trst_n`` with recovery and removal
+timed across the boundary.
+
+The release into ``hclk`` and ``tclk`` works as follows.
+
+1. ``rst_n`` passes a two-flop synchronizer into ``hclk``.
+2. ``hclk`` samples a toggle register clocked by ``tclk``, which is a timed
+   path between related clocks. Two equal consecutive samples mark the common
+   edge. The pattern must be seen twice, because a single match can occur
+   before the toggle register runs.
+3. An ``hclk`` register ``arm`` is set at the ``hclk`` edge 8.33 ns before a
+   common edge. The ``hclk`` and ``tclk`` reset registers both sample it and
+   release at that common edge. ``arm`` is not set one ``hclk`` edge earlier,
+   because the ``tclk`` edge in between would then release ``trst_n`` half a
+   laser period early.
+4. After the release the sampled toggle is compared with the ``hclk`` phase
+   counter on every common edge. ``STATUS.phase_ok`` is 1 while they agree and
+   stays 0 after a mismatch until the next reset.
+
+A link reset is carried out in ``hclk`` from synchronous signals only.
+
+1. ``link_rst_n`` asserts ``orst_n`` at once. The readout drops ``ro_valid`` and
+   the FIFO read side is held.
+2. On ``link_rst_h``, ``drain_ctrl`` records an abort if a page is in the sweep
+   or has entries in the FIFO or the readout. It then discards, reading and
+   clearing to the end of that page and writing nothing into the FIFO.
+3. The FIFO write side is then cleared synchronously.
+4. ``orst_n`` is released through its synchronizer once ``link_rst_n`` is high
+   and the write side reports cleared.
+
+No ``hclk`` register is cleared asynchronously by ``link_rst_n``. An
+asynchronous clear of registers that feed the running drain control could
+leave a partly advanced address and an abort that is not counted.
+
+``ring_rst_n`` keeps the address, data and write registers of a request,
+because the ``hclk`` side may still be taking them over through the handshake.
+A new request waits until the acknowledge has fallen.
+
+In ``test_mode`` all resets come straight from ``rst_n`` through a
+multiplexer in ``clock_reset``, so that the tester controls them.
+
+Clock-domain crossings
+----------------------
+
+=========  =========  ===========================================  ===============================  ==========
+from       to         signals                                      scheme                           bound
+=========  =========  ===========================================  ===============================  ==========
+``tclk``   ``hclk``   events (F2 to X)                             phase-qualified capture          timed
+``hclk``   ``tclk``   configuration copies, ``clear_done``,        direct register                  timed
+                      ``arm``
+``hclk``   ``oclk``   FIFO write pointer                           Gray code, ``sync_2ff``          8.33 ns
+``oclk``   ``hclk``   FIFO read pointer                            Gray code, ``sync_2ff``          8.33 ns
+``hclk``   ``oclk``   FIFO entries                                 qualified by the write pointer   10 ns
+``hclk``   ``oclk``   FIFO write side cleared                      held input of the ``orst_n``     10 ns
+                                                                   synchronizer
+``rclk``   ``hclk``   ring request, with address, data and write   four-phase handshake, data       8.33 ns
+                                                                   qualified by the request
+``hclk``   ``rclk``   acknowledge, with read data                  four-phase handshake, data       50 ns
+                                                                   qualified by the acknowledge
+pins       ``hclk``   ``mark_pixel``, ``mark_line``,               ``sync_2ff``                     8.33 ns
+                      ``link_rst_n``
+pins       all        ``rst_n``, ``link_rst_n``, ``ring_rst_n``    ``reset_sync``, asynchronous     release
+                                                                   assertion                        timed
+=========  =========  ===========================================  ===============================  ==========
+
+Each asynchronous path carries ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. The bound is one period of the destination clock. On
+a Gray pointer bus it is the smaller of the two periods, so that two
+consecutive pointer values, launched one source period apart, cannot arrive out
+of order. No clock group, blanket false path or multicycle path is used.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2.5:1. The four slices stand in a row along
+the north edge, and a strip along the south edge holds the logic of the top.
+The south-east corner of the strip is the keep-out for the process and
+temperature monitor (Integration notes, section Keep-out). The pin sides and
+orders are listed in the Integration notes, section Pins.
+
+In a slice the SRAMs are placed unrotated, in R0 and MX, so that their upright
+Metal4 supply stripes cross the horizontal Metal5 straps. All SRAM pins lie on
+one long edge. Each page unit is a column of two SRAMs, the northern one in R0
+and the southern one in MX, whose pin edges face a horizontal channel that
+holds the page unit. The two columns stand side by side in the southern part
+of the slice, page unit 0 to the west. A vertical channel between them carries
+the event, configuration, bank and drain signals to and from the south edge.
+The eight front ends fill the northern part, under their TDC pins, with
+channel 0 at the west.
+
+In the strip the 32 queues and the four allocators sit at the middle of the
+die, under slices 1 and 2, to keep the allocation loop short. ``clock_reset``
+and ``ring_master`` are at the west end beside their pins. ``drain_ctrl``,
+``drain_fifo`` and ``readout`` are west of the keep-out, beside the readout
+pins. The channels between the slices hold only routing and repeaters.
+
+===============================  ==================  ===========================================
+item                             size (um)           derived from
+===============================  ==================  ===========================================
+SRAM                             402.61 x 219.77     kit macro
+slice                            875 x 1,180         15,000 cells at 52% and four SRAMs
+vertical channel in a slice      60                  signals that pass the SRAM columns
+channel between slices           40                  largest channel allowed
+strip                            270                 keep-out with its clearance
+die                              3,680 x 1,470       slice row, channels, strip and margins
+===============================  ==================  ===========================================
+
+The slice outline is sized for the estimate of 15,000 cells. At an average of
+about 23.5 um² per cell, which lies between the 7.3 um² of a NAND2 and the
+63.5 um² of a scan flip-flop, the cells need 0.35 mm². At 52% they need
+0.68 mm² of core, and the four SRAMs add 0.35 mm², which gives 1.03 mm². The
+two SRAM columns take 805 um of the width. With the 60 um vertical channel and
+a 5 um halo at each outer edge the slice is 875 um wide, and the area then sets
+the height at 1,180 um.
+
+The vertical channel carries about 200 signals past the SRAMs, which block
+Metal1 to Metal4 over their whole area (132 configuration bits up to the front
+ends and 64 event bits back). In 60 um the vertical layers Metal2 and Metal4
+give 250 tracks at their 0.48 um pitch. The channel is expected to be the
+densest routing of the slice, and it is the first to be widened if the
+placement shows congestion there.
+
+The die is four slices and three channels wide (3,620 um) plus about 30 um of
+margin at the east and west edges, which gives 3,680 um. The strip must be at
+least 260 um tall to hold the keep-out and 10 um of clearance below the slices.
+It is planned at 270 um, and with 10 um margins at the north and south edges
+the die is 1,470 um tall, a ratio of 2.50.
+
+Utilization is measured as standard-cell area over core area less macros,
+slices and keep-out. In the slice it is held at 52%. In the top the keep-out
+fixes the strip height. The area left for the top's cells is 1.06 mm² (a core
+of 3,620 x 1,450 um less four slices and the keep-out), about three times the
+0.35 mm² of its 15,000 cells, so the top will run at about 33%. The target of
+52% would need a strip of about 165 um, which cannot hold the keep-out. The
+outline, the keep-out and the slice row take precedence, and the top's figure
+is listed as a miss with its cause from the first floorplan on.
+
+The first synthesis gave 15,000 cells (0.35 mm²) for the slice and 15,000 cells
+for the logic of the top at ``QUEUE_DEPTH`` 4. These are the plan's figures,
+which stand here until the first synthesis has run. The outline is then
+recomputed from the synthesized cell area.
+
+Power and clock structure
+-------------------------
+
+A slice has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. The Metal5 straps cross the Metal4 supply pins of the SRAMs, where
+``VDD!`` and ``VDDARRAY!`` join ``VDD`` and ``VSS!`` joins ``VSS``. The
+TopMetal1 straps carry the supply pins of the slice. The top adds horizontal
+TopMetal2 straps over the whole die outside the keep-out and joins the slices
+on their TopMetal1 straps. Signals route on Metal2 to Metal5 at both levels.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The slice gets 2.0% and the top 1.0%. The slice grid carries
+the dense current of the SRAMs and front ends on Metal5 and TopMetal1, while
+the top spreads the current over the thick TopMetal2 across short distances to
+the slice straps.
+
+``hclk`` and ``tclk`` enter at the west and run side by side to the middle of
+the strip. From there a balanced tree takes each of them to the clock pins of
+the four slices, at the centre of their south edges. Running them together
+keeps their insertion delays matched at the crossing registers. Of the 5.1 ns
+insertion from a clock port, 2.7 ns are spent inside the slice, which leaves
+2.4 ns for the tree of the top. The ``hclk`` registers of the top are given the
+insertion delay of the slice registers, so the boundary paths see no skew
+between the levels. ``oclk`` and ``rclk`` have local trees. The SRAM clock pins
+are not gated and are balanced against the P1 and P3 registers.
+
+Test
+----
+
+All flip-flops are scan flip-flops (``sg13g2_sdfrbpq_1``). Clock gates are
+``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``, with the test
+enable on ``scan_en``, so they pass the clock during shift. A slice has two
+chains and the top has eight, and each top chain passes through one slice chain
+(``scan_in[2n+j]`` to ``u_slice<n>.scan_in[j]``, ``u_slice<n>.scan_out[j]`` to
+``scan_out[2n+j]``). Lock-up latches (``sg13g2_dllrq_1``) separate the domains
+and the levels along a chain. Scan is inserted in the layout, so the slice RTL
+ties ``scan_out`` to 0 and leaves ``scan_in`` unread.
+
+Verification
+------------
+
+The Python reference model (``model/tcspc_model.py``) follows the Interface
+document. The cycle model of the queues and allocators
+(``model/cycle_model.py``) gives the losses for random-bin and Poisson traffic
+at each queue depth, over at least 10^6 cycles. These losses are reported in
+the Cycle model document and are not required.
+
+The page protocol and the increment pipeline are model-checked in Murphi
+(``formal/page_protocol.m`` and ``formal/increment_pipeline.m``, run by
+``make model``). The first checks page ownership across marker, swap, grant,
+drain and the clear after reset. The second checks the pipeline cycle by
+cycle, forwarding and collisions included. Their sizes, what they leave out
+and their counterexamples are given in the Formal models document.
+
+The self-checking testbench ``tcspc_tb`` exercises ``tcspc_top``. It is
+written from the Interface document alone and does not depend on the RTL. Its
+runs are selected by ``+test=``, and the main runs report these figures.
+
+======================  ==================================================  ===============================
+run                     traffic                                             figure and goal
+======================  ==================================================  ===============================
+``test=workload``       channels and bins in rotation, 3.2 events per       ``events_per_cycle`` at least
+                        ``hclk`` cycle (4.8 per ``tclk`` cycle) for 20,000  3.2, ``dropped_events`` 0
+                        ``hclk`` cycles, the power activity
+``test=one_bank``       every event aimed at one bank                       ``one_bank_events_per_cycle`` at
+                                                                            least 0.99
+``test=drain``          one page read out with ``ro_ready`` high            ``page_drain_cycles`` at most
+                                                                            2,048
+======================  ==================================================  ===============================
+
+The directed runs (``test=resets``, ``test=markers``, ``test=link_reset``,
+``test=ring_reset``, ``test=config``, ``test=repeat_hits`` and ``test=dwell``)
+cover the cases of the Design review document. Each reset is applied alone in
+mid-traffic and followed by an access in the first cycle that the Interface
+document allows. The unit testbench ``tb/unit/latency_tb.sv`` time-stamps
+single events from ``tdc_valid`` to the SRAM write and asserts the 14-cycle
+limit on each channel.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
+``tcspc_slice`` and ``tcspc_top``. The limits of each level stand in
+``signoff/tcspc_slice.limits.toml`` and ``signoff/tcspc_top.limits.toml``.
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the
+command with the project's scripts. These cover a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, flat timing across the hierarchy, the floorplan check
+(``scripts/check_floorplan.py``) and the targets that the command does not
+measure. CI runs ``signoff run --only lock,design,bench``, the flow through
+global placement and ``signoff run --early`` on each level. The design is
+signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels and
+the project's scripts pass.
