@@ -237,8 +237,10 @@ pixel and line markers together or within four      one page, closed with ``ro_l
 cycles
 bank map written during traffic                     takes effect at the next swap, no bin
                                                     is split or moved
-TIMEBASE or CHANNEL written during traffic          each event binned wholly with the old or
-                                                    the new values
+TIMEBASE or CHANNEL written during traffic          each event binned with the old or the
+                                                    new period, scale and shift together; a
+                                                    new window applies to events enqueued
+                                                    after the write
 ``link_rst_n`` during a drain                       page counted in ``ABORT``, bins still
                                                     cleared, next page sent whole
 ``ring_rst_n`` during a frame                       frame lost, registers kept

@@ -1,0 +1,53 @@
+set hclk_period [expr {25.0 / 3}]
+set tclk_period 12.5
+
+# hclk
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup [expr {0.03 * $hclk_period}] [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# tclk
+create_clock -name tclk -period $tclk_period [get_ports tclk]
+set_clock_uncertainty -setup [expr {0.03 * $tclk_period}] [get_clocks tclk]
+set_clock_uncertainty -hold 0.05 [get_clocks tclk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# functional mode holds scan shift and the test bypasses off
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# port drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set hclk_outside [at_mean_arrival hclk]
+set tclk_outside [at_mean_arrival tclk]
+
+# tdc channels and the tclk reset
+set tdc_inputs [get_ports {trst_n tdc_valid[*] tdc_time[*]}]
+set_input_delay {*}$tclk_outside -max [expr {0.6 * $tclk_period}] $tdc_inputs
+set_input_delay {*}$tclk_outside -min 0.0 $tdc_inputs
+set_output_delay {*}$tclk_outside -max [expr {0.6 * $tclk_period}] [get_ports {tdc_dither[*]}]
+set_output_delay {*}$tclk_outside -min 0.0 [get_ports {tdc_dither[*]}]
+
+# configuration, events, bank, drain and the hclk reset
+set host_inputs [get_ports {hrst_n cfg_* bk_* dr_valid dr_addr[*] dr_page}]
+set host_outputs [get_ports {ev_* dr_data[*] clear_done}]
+set_input_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $host_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $host_inputs
+set_output_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $host_outputs
+set_output_delay {*}$hclk_outside -min 0.0 $host_outputs
+
+# scan
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $test_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $test_inputs
+set_output_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[*]}]

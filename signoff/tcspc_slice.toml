@@ -1,0 +1,53 @@
+include = "signoff/tcspc_slice.limits.toml"
+design = "designs/tcspc_slice.json"
+
+[files]
+synth = "build/tcspc_slice/results/ihp-sg13g2/tcspc_slice/base/1_2_yosys.v"
+odb = "build/tcspc_slice/results/ihp-sg13g2/tcspc_slice/base/6_final.odb"
+gds = "build/tcspc_slice/results/ihp-sg13g2/tcspc_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcspc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcspc_slice_shift.sdc"]
+
+# partition budgets: 60% of the period outside the slice, 40% inside
+[[timing.port]]
+name = ["tdc_valid*", "tdc_time*"]
+modes = ["func"]
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "tdc_dither*"
+modes = ["func"]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "trst_n"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = ["hrst_n", "cfg_*", "bk_*", "dr_valid", "dr_addr*", "dr_page"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ev_*", "dr_data*", "clear_done"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+# scan shift: 60% of the tester period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
