@@ -233,6 +233,8 @@ events of several channels for one bank             granted one per cycle in rou
 a queue full when an event arrives                  event dropped, ``DROP_COUNT`` + 1
 pixel marker while a page drains                    held and swapped when the drain ends
 pixel marker while another is held                  ``OVERRUN`` + 1, no other effect
+pixel marker in the cycle in which a held marker     ``OVERRUN`` + 1, a line marker paired with
+swaps                                               it goes to the page that the swap closes
 pixel and line markers together or within four      one page, closed with ``ro_line``
 cycles
 bank map written during traffic                     takes effect at the next swap, no bin
