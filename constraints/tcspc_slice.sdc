@@ -18,8 +18,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # test controls
-# functional mode holds scan shift and the test bypasses off
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# functional mode holds the test bypasses off
+set_case_analysis 0 [get_ports test_mode]
+if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
+    # The flow leaves scan_en free, so that repair builds its fanout tree like any other net's.
+    # It switches only at the 40 ns tester period. Timed from its hclk budget it would give
+    # false 4.17 ns paths into the tclk flops, so its paths are bounded instead by the inside
+    # share of the tester period.
+    set_max_delay 16.0 -from [get_ports scan_en]
+} else {
+    # functional mode holds scan shift off
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -45,9 +55,13 @@ set_input_delay {*}$hclk_outside -min 0.0 $host_inputs
 set_output_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $host_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $host_outputs
 
-# scan
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $test_inputs
-set_input_delay {*}$hclk_outside -min 0.0 $test_inputs
-set_output_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[*]}]
+# scan: chain 0 holds the hclk flops and chain 1 the tclk flops
+set hclk_scan_inputs [get_ports {scan_en test_mode scan_in[0]}]
+set_input_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $hclk_scan_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $hclk_scan_inputs
+set_output_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$tclk_outside -max [expr {0.6 * $tclk_period}] [get_ports {scan_in[1]}]
+set_input_delay {*}$tclk_outside -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay {*}$tclk_outside -max [expr {0.6 * $tclk_period}] [get_ports {scan_out[1]}]
+set_output_delay {*}$tclk_outside -min 0.0 [get_ports {scan_out[1]}]

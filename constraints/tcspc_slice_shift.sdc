@@ -40,9 +40,13 @@ set_input_delay {*}$hclk_outside -min 0.0 $host_inputs
 set_output_delay {*}$hclk_outside -max [expr {0.6 * $shift_period}] $host_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $host_outputs
 
-# scan
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$hclk_outside -max [expr {0.6 * $shift_period}] $test_inputs
-set_input_delay {*}$hclk_outside -min 0.0 $test_inputs
-set_output_delay {*}$hclk_outside -max [expr {0.6 * $shift_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[*]}]
+# scan: chain 0 holds the hclk flops and chain 1 the tclk flops
+set hclk_scan_inputs [get_ports {scan_en test_mode scan_in[0]}]
+set_input_delay {*}$hclk_outside -max [expr {0.6 * $shift_period}] $hclk_scan_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $hclk_scan_inputs
+set_output_delay {*}$hclk_outside -max [expr {0.6 * $shift_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$tclk_outside -max [expr {0.6 * $shift_period}] [get_ports {scan_in[1]}]
+set_input_delay {*}$tclk_outside -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay {*}$tclk_outside -max [expr {0.6 * $shift_period}] [get_ports {scan_out[1]}]
+set_output_delay {*}$tclk_outside -min 0.0 [get_ports {scan_out[1]}]

@@ -18,7 +18,10 @@ SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 TDC_PINS = re.compile(r"^(tdc_valid|tdc_time|tdc_dither)\[(\d+)\]$")
 TDC_WIDTHS = {"tdc_valid": 1, "tdc_time": 12, "tdc_dither": 8}
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_\d+$")
-NON_FLOP_REGISTERS = {"sg13g2_dllrq_1", "sg13g2_slgcp_1"}
+LOCKUP_LATCH = "sg13g2_dllrq_1"
+NON_FLOP_REGISTERS = {LOCKUP_LATCH, "sg13g2_slgcp_1"}
+CHAIN_BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
+SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 
 
 class Unreadable(Exception):
@@ -260,6 +263,88 @@ def check_scan(block):
     return True, f"{flops} flops, all sg13g2_sdfrbpq"
 
 
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_port(inst):
+    """The port whose clock reaches the flop, through the tree's buffers and inverters."""
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        inputs = [iterm for iterm in driver.getInst().getITerms() if iterm.isInputSignal()]
+        if len(inputs) != 1:
+            raise Unreadable(f"clock of {inst.getName()} passes {driver.getInst().getName()}")
+        net = inputs[0].getNet()
+    return None
+
+
+def check_chains(block):
+    flops = {inst.getName() for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    indices = sorted(int(match.group(1)) for match in (SCAN_IN.match(bterm.getName()) for bterm in block.getBTerms()) if match)
+    if not indices:
+        return False, "no scan_in port"
+    problems = []
+    linked = {}
+    lengths = []
+    for index in indices:
+        scan_out = block.findBTerm(f"scan_out[{index}]")
+        if scan_out is None or scan_out.getNet() is None:
+            problems.append(f"no scan_out[{index}]")
+            continue
+        net = scan_out.getNet()
+        chain = []
+        later_clock = None
+        lockup = False
+        while not any(bterm.getName() == f"scan_in[{index}]" for bterm in net.getBTerms()):
+            driver = driver_of(net)
+            if driver is None or len(chain) > len(flops):
+                problems.append(f"chain {index} breaks at net {net.getName()}")
+                break
+            inst = driver.getInst()
+            master = inst.getMaster().getName()
+            if SCAN_FLOP.match(master):
+                clock = clock_port(inst)
+                if later_clock is not None and clock != later_clock and not lockup:
+                    problems.append(f"chain {index} changes from {clock} to {later_clock} after {inst.getName()} without a lock-up latch")
+                chain.append(inst.getName())
+                linked[inst.getName()] = linked.get(inst.getName(), 0) + 1
+                later_clock = clock
+                lockup = False
+                pin = "SCD"
+            elif master == LOCKUP_LATCH:
+                lockup = True
+                pin = "D"
+            elif CHAIN_BUFFERS.match(master):
+                pin = "A"
+            else:
+                problems.append(f"chain {index} passes {inst.getName()} ({master})")
+                break
+            net = inst.findITerm(pin).getNet()
+            if net is None:
+                problems.append(f"chain {index} breaks at {inst.getName()}/{pin}")
+                break
+        if chain and "sync_first" in chain[0]:
+            problems.append(f"chain {index} ends on the synchronizer stage {chain[0]}")
+        lengths.append(str(len(chain)))
+    missing = flops - set(linked)
+    twice = [name for name, count in linked.items() if count > 1]
+    if missing:
+        problems.append(f"{len(missing)} scan flops in no chain, first {sorted(missing)[0]}")
+    if twice:
+        problems.append(f"{len(twice)} scan flops in two places, first {twice[0]}")
+    if problems:
+        return False, f"{len(problems)} problems: {'; '.join(problems[:4])}"
+    return True, f"{len(indices)} chains of {' and '.join(lengths)} flops hold every scan flop once, none changes clock without a lock-up latch"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("odb")
@@ -292,6 +377,7 @@ def main():
         ("routing layers", lambda: check_layers(block, setting)),
         ("sram supplies", lambda: check_sram_supplies(block)),
         ("scan flops", lambda: check_scan(block)),
+        ("scan chains", lambda: check_chains(block)),
     ]
     failed = 0
     for name, check in checks:

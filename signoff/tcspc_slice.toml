@@ -40,6 +40,27 @@ name = ["ev_*", "dr_data*", "clear_done"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
+# scan ports in functional mode: chain 0 is on hclk, chain 1 on tclk
+[[timing.port]]
+name = "scan_in[0]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[0]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 7.5]
+
 # scan shift: 60% of the tester period outside
 [[timing.port]]
 name = "*"

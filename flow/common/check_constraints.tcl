@@ -29,18 +29,36 @@ foreach finder $finders {
         return $found
     }]
 }
+# The other modes' case analysis is taken back before the flow's own file is read, since
+# that file may leave such a pin free.
+rename ::set_case_analysis ::recorded_set_case_analysis
+set ::case_analysis_pins {}
+proc ::set_case_analysis {value pins} {
+    lappend ::case_analysis_pins $pins
+    ::recorded_set_case_analysis $value $pins
+}
 set paths {}
 if {[info exists ::env(MODE_SDC_FILES)]} {
     set paths $::env(MODE_SDC_FILES)
 }
-lappend paths $::env(CONSTRAINTS_SDC)
 set failed 0
-foreach path $paths {
+foreach path [concat $paths [list $::env(CONSTRAINTS_SDC)]] {
+    if {$path eq $::env(CONSTRAINTS_SDC)} {
+        foreach pins $::case_analysis_pins {
+            unset_case_analysis $pins
+        }
+        rename ::set_case_analysis {}
+        rename ::recorded_set_case_analysis ::set_case_analysis
+    }
     if {[catch {source $path} message]} {
         set failed 1
         set message "$path: $message"
         break
     }
+}
+if {[info commands ::recorded_set_case_analysis] ne ""} {
+    rename ::set_case_analysis {}
+    rename ::recorded_set_case_analysis ::set_case_analysis
 }
 foreach finder $finders {
     rename ::$finder {}

@@ -19,6 +19,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/tcspc_slice.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export MODE_SDC_FILES = $(PROJECT_ROOT)/constraints/tcspc_slice_shift.sdc
 export PLATFORM_TCL = $(COMMON_FLOW_DIR)/session.tcl
+# The functional constraints leave scan_en free when this is set, which only the flow does.
+export SCAN_ENABLE_FREE = 1
 
 # memories
 SRAM_NAME = RM_IHPSG13_2P_512x16_c2_bm_bist
@@ -46,10 +48,16 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 
 # floorplan
-export SLICE_WIDTH = 945.60
-export SLICE_HEIGHT = 797.58
-export SRAM_CHANNEL_HEIGHT = 102.06
-export SRAM_HALO = 10.08
+# The height is set by the SRAM column: four macros of 219.77 um, two page-unit channels of
+# 59.95 um, one halo between the pairs and a base of two rows, on the 3.78 um row grid. The
+# core width gives 52% of the placed cell area (202,092 um2) over the core less the SRAMs.
+export SLICE_WIDTH = 740.16
+export SLICE_HEIGHT = 1024.38
+export SRAM_CHANNEL_HEIGHT = 59.95
+export SRAM_HALO = 5.04
+# The clock and reset pins at the centre of the south edge lie under the column, and their
+# nets reach the logic through this gap below it.
+export SRAM_COLUMN_BASE = 7.56
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = 4.80 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(SLICE_WIDTH) - 4.80, $(SLICE_HEIGHT) - 3.78 }')
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
@@ -66,18 +74,26 @@ export POST_PDN_TCL = $(COMMON_FLOW_DIR)/check_grid.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAIN_CLOCKS = hclk tclk
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/check_place.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# A leaf drives eight flops at most. Without sg13g2_buf_16 the tree took 5,500 um2 less area
+# for the same insertion delay.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/report_stage.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,23 +1,66 @@
 SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SLICE_WORK = $(SLICE_ROOT)/build/tcspc_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/tcspc_slice/base
+SLICE_STAMPS = $(SLICE_WORK)/stamps
+SLICE_FLOW = $(SLICE_ROOT)/flow/tcspc_slice
+SLICE_COMMON = $(SLICE_ROOT)/flow/common
 SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(SLICE_ROOT)/flow/tcspc_slice/config.mk \
+	DESIGN_CONFIG=$(SLICE_FLOW)/config.mk \
 	WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=base NUM_CORES=8
+SLICE_STAMP = cd $(SLICE_ROOT) && scripts/content_stamp.sh
+SLICE_RTL := $(addprefix $(SLICE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_ROOT)/designs/tcspc_slice.json))
 
-.PHONY: slice-synth slice-floorplan slice-place
+# inputs of each stage besides the previous stage's result
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) $(SLICE_ROOT)/designs/tcspc_slice.json $(SLICE_FLOW)/config.mk \
+	$(SLICE_ROOT)/constraints/tcspc_slice.sdc $(SLICE_ROOT)/constraints/tcspc_slice_shift.sdc
+SLICE_FLOORPLAN_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_COMMON)/session.tcl $(SLICE_COMMON)/check_constraints.tcl \
+	$(SLICE_COMMON)/make_tracks.tcl $(SLICE_COMMON)/fastroute.tcl $(SLICE_FLOW)/scan_replace.tcl \
+	$(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/macro_place.tcl $(SLICE_FLOW)/tapcell.tcl $(SLICE_FLOW)/pdn.tcl \
+	$(SLICE_COMMON)/check_grid.tcl
+SLICE_PLACE_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_COMMON)/check_place.tcl
+SLICE_CTS_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/pre_cts.tcl $(SLICE_FLOW)/post_cts.tcl $(SLICE_COMMON)/post_cts.tcl \
+	$(SLICE_FLOW)/report_stage.tcl
+SLICE_GRT_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl $(SLICE_FLOW)/report_stage.tcl
 
-slice-synth:
-	$(SLICE_ORFS) synth
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-always
 
-$(SLICE_RESULTS)/1_synth.odb:
-	$(SLICE_ORFS) synth
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_RESULTS)/3_place.odb
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-always:
 
-slice-floorplan: $(SLICE_RESULTS)/1_synth.odb
+# A stamp is rewritten only when the content of its inputs changed, so a stage runs again
+# after an edit and not after a fresh checkout. Its recipe runs every time, and make then
+# reads its date again.
+$(SLICE_STAMPS)/synth: slice-always
+	$(SLICE_STAMP) $@ $(SLICE_SYNTH_INPUTS)
+
+$(SLICE_STAMPS)/floorplan: $(SLICE_RESULTS)/1_synth.odb slice-always
+	$(SLICE_STAMP) $@ $(SLICE_FLOORPLAN_INPUTS) $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc
+
+$(SLICE_STAMPS)/place: $(SLICE_RESULTS)/2_floorplan.odb slice-always
+	$(SLICE_STAMP) $@ $(SLICE_PLACE_INPUTS) $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc
+
+$(SLICE_STAMPS)/cts: $(SLICE_RESULTS)/3_place.odb slice-always
+	$(SLICE_STAMP) $@ $(SLICE_CTS_INPUTS) $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc
+
+$(SLICE_STAMPS)/grt: $(SLICE_RESULTS)/4_cts.odb slice-always
+	$(SLICE_STAMP) $@ $(SLICE_GRT_INPUTS) $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc
+
+# each stage from the saved database of the one before
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/floorplan
 	$(SLICE_ORFS) do-floorplan
 
-$(SLICE_RESULTS)/2_floorplan.odb: | $(SLICE_RESULTS)/1_synth.odb
-	$(SLICE_ORFS) do-floorplan
-
-slice-place: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_STAMPS)/place
 	$(SLICE_ORFS) do-place
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts
+	$(SLICE_ORFS) do-cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/grt
+	$(SLICE_ORFS) do-grt

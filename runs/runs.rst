@@ -1,0 +1,16 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is in ns at the slow
+corner with 5% OCV and the specification's uncertainty (setup) and at the
+fast corner (hold). Area is standard-cell area without the SRAMs.
+
+=====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
+run                    level        stage  WNS        TNS    hold WNS  overfl DRC   area (um2)   record
+=====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
+slice-two-columns      tcspc_slice  place  +0.47      0      -0.075    n/a    n/a   200,827      slice_two_columns.rst
+slice-one-column       tcspc_slice  grt    +0.740     0      +0.026    0      n/a   212,223      slice_one_column.rst
+=====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
+
+The DRC count is that of detailed routing, which neither run reached. Hold at
+placement is from ideal clocks and is only indicative.

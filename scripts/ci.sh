@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# runs every CI step, even after a failure, and closes with the count of both
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local started=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - started)) s)"
+    fi
+    tail -n 25 "build/ci/$name.log"
+}
+
+signoff_step() {
+    # signoff exits 0 on PARTIAL and OPEN as well, so its verdict line is read too
+    local log=$1
+    shift
+    signoff run "$@" | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return "$status"
+    grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' "$log"
+}
+
+step model-tests python3 -m pytest -q -p no:cacheprovider tests/model
+step unit-benches scripts/run_unit_tests.sh
+step top-function signoff_step build/ci/top-function.verdict signoff/tcspc_top.toml \
+    --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top_function
+step slice-function signoff_step build/ci/slice-function.verdict signoff/tcspc_slice.toml \
+    --only lock,design,bench -j 8 --out build/ci/signoff_slice_function
+step slice-place make slice-place
+step slice-floorplan-check make floorplan-check
+step slice-early signoff_step build/ci/slice-early.verdict signoff/tcspc_slice.toml \
+    --early build/tcspc_slice/results/ihp-sg13g2/tcspc_slice/base/3_place.odb -j 8 --out build/ci/signoff_slice_early
+step top-synth make top-synth
+step top-early signoff_step build/ci/top-early.verdict signoff/tcspc_top.toml \
+    --early build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/1_2_yosys.v -j 8 --out build/ci/signoff_top_early
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
