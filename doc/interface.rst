@@ -62,7 +62,8 @@ channel is enabled or not.
 The TDC latency is 4 ``tclk`` cycles: the conversion made with the code that
 ``tdc_dither`` shows after edge k is sampled on ``tdc_valid`` and ``tdc_time``
 at edge k + 4. The TDC adds the code to its measurement, so ``tdc_time`` is
-the micro-time plus the code.
+the micro-time plus the code. The TDC reports no conversion whose sum would
+exceed 4,095, so ``tdc_time`` never wraps.
 
 An accepted conversion with time ``t``, code ``d``, shift ``s``, period ``P``
 and scale ``S`` gives the bin as follows.

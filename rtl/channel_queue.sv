@@ -101,7 +101,9 @@ module channel_queue #(
   end
 
   always @(posedge hclk) begin
-    pop_needs_head: assert (~pop | entry_valid[0]);
+    if (pop) begin
+      pop_needs_head: assert (entry_valid[0]);
+    end
   end
 
 endmodule

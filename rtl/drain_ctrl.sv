@@ -51,8 +51,7 @@ module drain_ctrl (
   logic                          abort_second;
   logic [1:0]                    link_timer;
 
-  // credit
-  // every address issued while the page is sent reserves one entry until the readout releases it
+  // credit, one entry reserved per address issued
   assign credit_ok = reserve_count - fifo_release_count < 4'd8;
 
   // a page that meets a link reset is still swept and cleared, but writes nothing
@@ -200,8 +199,12 @@ module drain_ctrl (
   end
 
   always @(posedge hclk) begin
-    start_when_idle: assert (~drain_start | ~(sweeping | (|return_valid) | dr_valid));
-    no_write_at_rewind: assert (~fifo_rewind | ~fifo_write);
+    if (drain_start) begin
+      start_when_idle: assert (~(sweeping | (|return_valid) | dr_valid));
+    end
+    if (fifo_rewind) begin
+      no_write_at_rewind: assert (~fifo_write);
+    end
   end
 
 endmodule

@@ -96,13 +96,15 @@ module drain_fifo (
 
   assign written_count = from_gray(write_gray_sync);
 
-  // the entry is read only once the synchronized write count shows it
+  // qualified read
   assign read_index = release_bin + {3'd0, read_offset};
   assign read_valid = read_index != written_count;
   assign read_data = entry[read_index[2:0]];
 
   always @(posedge hclk) begin
-    write_when_room: assert (~write | (write_count - release_count < 4'd8));
+    if (write) begin
+      write_when_room: assert (write_count - release_count < 4'd8);
+    end
   end
 
 endmodule

@@ -24,24 +24,24 @@ module page_ctrl (
   // the slice wants four cycles before the first drain address, so two cycles are added
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
 
-  logic [1:0] marker_sync;
-  logic [1:0] marker_last;
-  logic       pixel_edge;
-  logic       line_edge;
-  logic [3:0] pixel_history;
-  logic       pixel_recent;
-  logic       line_paired;
-  logic       line_pending;
-  logic       held_pixel;
-  logic       held_line;
-  logic       held_next;
-  logic       swap_ready;
-  logic       swap;
-  logic       swap_line;
-  logic [3:0] clear_seen;
-  logic       clear_rise;
+  logic [1:0]  marker_sync;
+  logic [1:0]  marker_last;
+  logic        pixel_edge;
+  logic        line_edge;
+  logic [3:0]  pixel_history;
+  logic        pixel_recent;
+  logic        line_paired;
+  logic        line_pending;
+  logic        held_pixel;
+  logic        held_line;
+  logic        held_next;
+  logic        swap_ready;
+  logic        swap;
+  logic        swap_line;
+  logic [3:0]  clear_seen;
+  logic        clear_rise;
   logic [63:0] fill_map;
-  logic [2:0] settle_count;
+  logic [2:0]  settle_count;
 
   // markers
   // these registers run on rst_n alone, because a marker may rise in the first hclk cycle after
@@ -157,7 +157,9 @@ module page_ctrl (
   end
 
   always @(posedge hclk) begin
-    done_while_busy: assert (~drain_done | drain_busy);
+    if (drain_done) begin
+      done_while_busy: assert (drain_busy);
+    end
   end
 
 endmodule

@@ -17,7 +17,7 @@ module readout (
 
   assign transfer = ro_valid & ro_ready;
 
-  // the head entry stays in the fifo until its second beat is sent
+  // fifo read
   assign read_offset = second_beat;
   assign release_entry = transfer & second_beat;
 

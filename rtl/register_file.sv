@@ -27,6 +27,7 @@ module register_file (
   logic request_seen;
   logic capture;
   logic decode;
+  logic gather;
   logic access;
   logic access_write;
   logic [9:0] access_address;
@@ -61,6 +62,9 @@ module register_file (
   logic [25:0] channel_word;
   logic [15:0] drop_word;
   logic [31:0] single_word;
+  logic [25:0] channel_read;
+  logic [15:0] drop_read;
+  logic [31:0] single_read;
   logic [31:0] read_value;
 
   // request from the ring node
@@ -74,22 +78,24 @@ module register_file (
     .q(request_seen)
   );
 
-  assign capture = request_seen & ~decode & ~access & ~acknowledge;
+  assign capture = request_seen & ~decode & ~gather & ~access & ~acknowledge;
 
-  // capture, decode and access
+  // capture, decode, gather and access
   // The request fields are held by the ring node while its request is high.
   // After the access, access_data holds the response: the data written or
   // the value read.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       decode <= 1'b0;
+      gather <= 1'b0;
       access <= 1'b0;
       access_write <= 1'b0;
       access_address <= '0;
       access_data <= '0;
     end else begin
       decode <= capture;
-      access <= decode;
+      gather <= decode;
+      access <= gather;
       if (capture) begin
         access_write <= request_write;
         access_address <= request_address;
@@ -299,8 +305,22 @@ module register_file (
                      | ({32{word_select[5]}} & {16'd0, overrun_count})
                      | ({32{word_select[6]}} & {16'd0, abort_count});
 
-  assign read_value = ({32{channel_group}} & {1'b0, channel_word[25:19], 1'b0, channel_word[18:12], 4'd0, channel_word[11:0]})
-                    | ({32{drop_group}} & {16'd0, drop_word})
-                    | ({32{single_group}} & single_word);
+  // The registers lie along the whole strip, so the read is gathered into
+  // three words one cycle before the access selects among them.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      channel_read <= '0;
+      drop_read <= '0;
+      single_read <= '0;
+    end else if (gather) begin
+      channel_read <= channel_word;
+      drop_read <= drop_word;
+      single_read <= single_word;
+    end
+  end
+
+  assign read_value = ({32{channel_group}} & {1'b0, channel_read[25:19], 1'b0, channel_read[18:12], 4'd0, channel_read[11:0]})
+                    | ({32{drop_group}} & {16'd0, drop_read})
+                    | ({32{single_group}} & single_read);
 
 endmodule

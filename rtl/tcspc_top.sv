@@ -45,7 +45,7 @@ module tcspc_top #(
 
   logic [31:0]      ev_valid;
   logic [223:0]     ev_bin;
-  logic [3:0]       head_request [32];
+  logic [31:0][3:0] head_request;
   logic [3:0][31:0] request;
   logic [159:0]     head_group;
   logic [31:0]      pop;
@@ -393,9 +393,15 @@ module tcspc_top #(
   end
 
   always @(posedge hclk) begin
-    drain_after_increment: assert ((drain_now & (increment_now | increment_before[0] | increment_before[1] | increment_before[2])) == 2'b00);
-    increment_after_drain: assert ((increment_now & (drain_now | drain_before)) == 2'b00);
-    closed_page_untouched: assert (~draining | ~increment_now[drain_page]);
+    if (|drain_now) begin
+      drain_after_increment: assert ((drain_now & (increment_now | increment_before[0] | increment_before[1] | increment_before[2])) == 2'b00);
+    end
+    if (|increment_now) begin
+      increment_after_drain: assert ((increment_now & (drain_now | drain_before)) == 2'b00);
+    end
+    if (draining) begin
+      closed_page_untouched: assert (~increment_now[drain_page]);
+    end
   end
 
 endmodule

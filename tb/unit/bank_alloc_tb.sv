@@ -70,7 +70,8 @@ module bank_alloc_tb;
   logic [6:0]   window_low [32];
   logic [6:0]   window_high [32];
 
-  logic [6:0]   queue_model [32][$];
+  logic [6:0]   queue_model [32][DEPTH];
+  int           queue_size [32];
   logic [31:0]  drop_expected = '0;
   logic         addr_valid_expected [4];
   logic [9:0]   addr_expected [4];
@@ -141,7 +142,7 @@ module bank_alloc_tb;
 
       granted = '0;
       for (int channel = 0; channel < 32; channel++) begin
-        full[channel] = queue_model[channel].size() == DEPTH;
+        full[channel] = queue_size[channel] == DEPTH;
       end
       for (int bank = 0; bank < 4; bank++) begin
         addr_valid_expected[bank] = 1'b0;
@@ -156,12 +157,16 @@ module bank_alloc_tb;
         granted |= loop_grant[bank];
         for (int channel = 0; channel < 32; channel++) begin
           if (loop_grant[bank][channel]) begin
-            if (queue_model[channel].size() == 0) begin
+            if (queue_size[channel] == 0) begin
               errors++;
               $display("error: loop channel %0d granted while empty", channel);
             end else begin
               logic [6:0] bin;
-              bin = queue_model[channel].pop_front();
+              bin = queue_model[channel][0];
+              for (int index = 1; index < DEPTH; index++) begin
+                queue_model[channel][index-1] = queue_model[channel][index];
+              end
+              queue_size[channel]--;
               if ((int'(bin[1:0]) + int'(map_now[2*channel +: 2])) % 4 != bank) begin
                 errors++;
                 $display("error: loop channel %0d bin %0d granted by bank %0d", channel, bin, bank);
@@ -178,7 +183,7 @@ module bank_alloc_tb;
         logic any;
         any = 1'b0;
         for (int channel = 0; channel < 32; channel++) begin
-          if (queue_model[channel].size() != 0 && !granted[channel]) begin
+          if (queue_size[channel] != 0 && !granted[channel]) begin
             logic [6:0] head;
             head = queue_model[channel][0];
             if ((int'(head[1:0]) + int'(map_now[2*channel +: 2])) % 4 == bank) begin
@@ -200,7 +205,8 @@ module bank_alloc_tb;
             drop_expected[channel] = 1'b1;
             loop_dropped++;
           end else begin
-            queue_model[channel].push_back(loop_ev_bin[channel]);
+            queue_model[channel][queue_size[channel]] = loop_ev_bin[channel];
+            queue_size[channel]++;
             loop_accepted++;
           end
         end
@@ -412,6 +418,7 @@ module bank_alloc_tb;
       window_low[channel] = 7'(channel % 3);
       window_high[channel] = 7'(127 - channel % 5);
       loop_ev_bin[channel] = 7'd0;
+      queue_size[channel] = 0;
     end
     for (int bank = 0; bank < 4; bank++) begin
       addr_valid_expected[bank] = 1'b0;
@@ -436,9 +443,9 @@ module bank_alloc_tb;
     report("loop, every channel on one bin", errors_before);
 
     for (int channel = 0; channel < 32; channel++) begin
-      if (queue_model[channel].size() != 0) begin
+      if (queue_size[channel] != 0) begin
         errors++;
-        $display("error: loop channel %0d still holds %0d events", channel, queue_model[channel].size());
+        $display("error: loop channel %0d still holds %0d events", channel, queue_size[channel]);
       end
     end
     if (loop_granted != loop_accepted || loop_dropped == 0) begin
