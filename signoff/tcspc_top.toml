@@ -20,3 +20,49 @@ name = "tcspc_slice"
 lef = "build/views/tcspc_slice/tcspc_slice.lef"
 gds = "build/views/tcspc_slice/tcspc_slice.gds"
 lib = { slow = "build/views/tcspc_slice/tcspc_slice_slow.lib", typical = "build/views/tcspc_slice/tcspc_slice_typ.lib", fast = "build/views/tcspc_slice/tcspc_slice_fast.lib" }
+
+# scan ports in functional mode: the chains carry no functional data, so they
+# get the hclk partition budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# scan shift: the functional ports keep their functional budgets against the
+# tester clock, and the scan ports get half of its 40 ns period
+[[timing.port]]
+name = ["tdc_valid*", "tdc_time*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tdc_dither*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ro_data*", "ro_valid", "ro_last", "ro_line"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ro_ready"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ring_in"
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+
+[[timing.port]]
+name = "ring_out"
+modes = ["shift"]
+output_ns = [0.0, 22.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]

@@ -1,0 +1,98 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+COMMON_FLOW_DIR := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = tcspc_top
+export DESIGN_NICKNAME = tcspc_top
+export PLATFORM = ihp-sg13g2
+
+# design
+# The slice is a hardened block at this level, so its own sources stay out of synthesis
+# and the instances are read from its Liberty view as black boxes.
+DESIGN_JSON ?= $(PROJECT_ROOT)/designs/tcspc_top.json
+SLICE_DESIGN_JSON = $(PROJECT_ROOT)/designs/tcspc_slice.json
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; top, slice = (json.load(open(name))["files"] for name in sys.argv[1:]); print(" ".join(name for name in top if name not in slice))' $(DESIGN_JSON) $(SLICE_DESIGN_JSON)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tcspc_top.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# slice views
+SLICE_VIEW_DIR ?= $(PROJECT_ROOT)/build/views/tcspc_slice
+export SLICE_MASTER = tcspc_slice
+export SLICE_LEF ?= $(SLICE_VIEW_DIR)/tcspc_slice.lef
+export SLICE_SLOW_LIB ?= $(SLICE_VIEW_DIR)/tcspc_slice_slow.lib
+export SLICE_FAST_LIB ?= $(SLICE_VIEW_DIR)/tcspc_slice_fast.lib
+$(foreach view,$(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB),$(if $(wildcard $(view)),,$(error no slice view $(view), build the slice's views first)))
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_FAST_LIB)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+# slang reads the RTL, because Yosys's own reader stops at return statements in functions.
+export SYNTH_HDL_FRONTEND = slang
+# Flat synthesis lets ABC work across the queue and allocator boundaries of the allocation
+# loop. Registers keep their hierarchical names joined by dots, as the constraints name them.
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+# Flops map to sg13g2_dfrbpq only, so that scan replacement yields sg13g2_sdfrbpq throughout.
+export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+
+export PLATFORM_TCL = $(COMMON_FLOW_DIR)/session.tcl
+
+# floorplan
+# The die is the slice row over a strip for the top's logic, whose height is set by the
+# monitor keep-out in its south-east corner and not by utilization.
+SLICE_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE_LEF))
+SLICE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(SLICE_LEF))
+# Five rows above the slices hold the buffers of the TDC ports between pin and slice,
+# under a pair of TopMetal2 straps that feeds them.
+export SLICE_CHANNEL = 20.16
+STRIP_HEIGHT = 264.60
+export TDC_BAND_HEIGHT = 18.90
+export KEEPOUT_SIZE = 250.00
+CORE_MARGIN_X = 10.08
+CORE_MARGIN_Y = 3.78
+DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_X) + 4 * $(SLICE_WIDTH) + 3 * $(SLICE_CHANNEL) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_Y) + $(STRIP_HEIGHT) + $(SLICE_HEIGHT) + $(TDC_BAND_HEIGHT) }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_WIDTH) - $(CORE_MARGIN_X), $(DIE_HEIGHT) - $(CORE_MARGIN_Y) }')
+export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW_DIR)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/check_constraints.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_FLOW_DIR)/check_grid.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_regions.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/reset_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/check_place.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/report_stage.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

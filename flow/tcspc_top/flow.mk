@@ -1,0 +1,82 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_WORK = $(TOP_ROOT)/build/tcspc_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tcspc_top/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_FLOW = $(TOP_ROOT)/flow/tcspc_top
+TOP_COMMON = $(TOP_ROOT)/flow/common
+TOP_CORES ?= 8
+SLICE_VIEW_DIR ?= $(TOP_ROOT)/build/views/tcspc_slice
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_FLOW)/config.mk SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
+	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_CORES)
+TOP_STAMP = cd $(TOP_ROOT) && scripts/content_stamp.sh
+TOP_RTL := $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json, sys; top, slice = (json.load(open(name))["files"] for name in sys.argv[1:]); print(" ".join(name for name in top if name not in slice))' $(TOP_ROOT)/designs/tcspc_top.json $(TOP_ROOT)/designs/tcspc_slice.json))
+
+# Every stage reads the slice's abstract and its timing views, so they count among the
+# inputs of each one.
+TOP_VIEWS = $(SLICE_VIEW_DIR)/tcspc_slice.lef $(SLICE_VIEW_DIR)/tcspc_slice_slow.lib $(SLICE_VIEW_DIR)/tcspc_slice_fast.lib
+
+# inputs of each stage besides the previous stage's result
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_ROOT)/designs/tcspc_top.json $(TOP_ROOT)/designs/tcspc_slice.json $(TOP_FLOW)/config.mk \
+	$(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc $(TOP_VIEWS)
+TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/session.tcl $(TOP_COMMON)/check_constraints.tcl \
+	$(TOP_COMMON)/make_tracks.tcl $(TOP_COMMON)/fastroute.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/macro_place.tcl \
+	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)/check_grid.tcl $(TOP_VIEWS)
+TOP_PLACE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/release_regions.tcl $(TOP_FLOW)/reset_tree.tcl \
+	$(TOP_FLOW)/check_place.tcl $(TOP_COMMON)/check_place.tcl $(TOP_COMMON)/check_grid.tcl $(TOP_VIEWS)
+TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_COMMON)/post_cts.tcl \
+	$(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS)
+TOP_GRT_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-floorplan-check top-early top-always
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-always:
+
+# A stamp is rewritten only when the content of its inputs changed, so a stage runs again
+# after an edit and not after a fresh checkout. Its recipe runs every time, and make then
+# reads its date again.
+$(TOP_STAMPS)/synth: top-always
+	$(TOP_STAMP) $@ $(TOP_SYNTH_INPUTS)
+
+$(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb top-always
+	$(TOP_STAMP) $@ $(TOP_FLOORPLAN_INPUTS) $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
+
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb top-always
+	$(TOP_STAMP) $@ $(TOP_PLACE_INPUTS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc
+
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb top-always
+	$(TOP_STAMP) $@ $(TOP_CTS_INPUTS) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
+
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb top-always
+	$(TOP_STAMP) $@ $(TOP_GRT_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
+
+# each stage from the saved database of the one before
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
+	$(TOP_ORFS) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
+	$(TOP_ORFS) do-grt
+
+# floorplan targets and the early sign-off run on the placed top
+TOP_EARLY_OUT ?= build/signoff_only/top_early
+TOP_SIGNOFF_CORES ?= 4
+
+top-floorplan-check: $(TOP_RESULTS)/3_place.odb
+	cd $(TOP_ROOT) && scripts/check_floorplan_top.py $(TOP_RESULTS)/3_place.odb
+
+top-early: $(TOP_RESULTS)/3_place.odb
+	cd $(TOP_ROOT) && signoff run signoff/tcspc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY_OUT) -j $(TOP_SIGNOFF_CORES)
