@@ -423,65 +423,56 @@ orders are listed in the Integration notes, section Pins.
 
 In a slice the SRAMs are placed unrotated, in R0 and MX, so that their upright
 Metal4 supply stripes cross the horizontal Metal5 straps. All SRAM pins lie on
-one long edge. Each page unit is a column of two SRAMs, the northern one in R0
-and the southern one in MX, whose pin edges face a horizontal channel that
-holds the page unit. The two columns stand side by side in the southern part
-of the slice, page unit 0 to the west. A vertical channel between them carries
-the event, configuration, bank and drain signals to and from the south edge.
-The eight front ends fill the northern part, under their TDC pins, with
-channel 0 at the west.
+one long edge. Each page unit is a pair of SRAMs, the northern one in R0 and
+the southern one in MX, whose pin edges face a horizontal channel that holds
+the page unit. The two pairs are stacked in one column along the west edge of
+the slice, page unit 0 to the north, and meet back to back where they have no
+pins. The front ends, the event transfer and the slice configuration fill the
+strip east of the column. The TDC pins lie on the north edge over that strip
+in channel order, and the clock pins at the centre of the south edge.
 
-In the strip the 32 queues and the four allocators sit at the middle of the
-die, under slices 1 and 2, to keep the allocation loop short. ``clock_reset``
-and ``ring_master`` are at the west end beside their pins. ``drain_ctrl``,
-``drain_fifo`` and ``readout`` are west of the keep-out, beside the readout
-pins. The channels between the slices hold only routing and repeaters.
+In the strip of the top the 32 queues and the four allocators sit at the
+middle of the die, under slices 1 and 2, to keep the allocation loop short.
+``clock_reset`` and ``ring_master`` are at the west end beside their pins.
+``drain_ctrl``, ``drain_fifo`` and ``readout`` are west of the keep-out, beside
+the readout pins. The channels between the slices hold only routing and
+repeaters.
 
 ===============================  ==================  ===========================================
 item                             size (um)           derived from
 ===============================  ==================  ===========================================
 SRAM                             402.61 x 219.77     kit macro
-slice                            875 x 1,180         15,000 cells at 52% and four SRAMs
-vertical channel in a slice      60                  signals that pass the SRAM columns
-channel between slices           40                  largest channel allowed
-strip                            270                 keep-out with its clearance
-die                              3,680 x 1,470       slice row, channels, strip and margins
+page-unit channel                60                  page unit logic and SRAM pin access
+slice                            740.16 x 1,024.38   SRAM column, and 52% for the cell area
+channel between slices           20.16               the 40 um allowed, less what routing needs
+strip                            268                 keep-out with its clearance
+die                              3,041 x 1,315       slice row, channels, strip and margins
 ===============================  ==================  ===========================================
 
-The slice outline is sized for the estimate of 15,000 cells. At an average of
-about 23.5 um² per cell, which lies between the 7.3 um² of a NAND2 and the
-63.5 um² of a scan flip-flop, the cells need 0.35 mm². At 52% they need
-0.68 mm² of core, and the four SRAMs add 0.35 mm², which gives 1.03 mm². The
-two SRAM columns take 805 um of the width. With the 60 um vertical channel and
-a 5 um halo at each outer edge the slice is 875 um wide, and the area then sets
-the height at 1,180 um.
+The first synthesis gave 14,158 cells for the slice, of which 1,116 are
+flip-flops, and 15,252 standard cells of 200,827 um2 after scan replacement
+and placement, an average of 13.2 um2 a cell. The plan had assumed 15,000
+cells at about 23.5 um2, so the slice needs about 0.39 mm2 of core at 52%
+instead of 0.68 mm2. The plan's arrangement of two columns side by side fixed
+the width at 946 um for two SRAMs and a centre channel, and the die would have
+been about 3,900 x 1,070 um, or 3.6:1. The outline takes precedence over the
+arrangement of the macros, so the four SRAMs are stacked in one column. Its
+height of four SRAMs, two 60 um channels and the halos sets the slice at
+1,024 um, and 52% then sets its width at 740 um.
 
-The vertical channel carries about 200 signals past the SRAMs, which block
-Metal1 to Metal4 over their whole area (132 configuration bits up to the front
-ends and 64 event bits back). In 60 um the vertical layers Metal2 and Metal4
-give 250 tracks at their 0.48 um pitch. The channel is expected to be the
-densest routing of the slice, and it is the first to be widened if the
-placement shows congestion there.
+The die is four slices and three channels wide plus its margins, 3,041 um, and
+the slices and the strip make it 1,315 um tall, a ratio of 2.31:1. The ratio
+stays below 2.5:1 because the column sets the height and the utilization sets
+the width. A slice at 49% would give about 2.46:1, which the utilization target
+does not allow, so the ratio is listed as a miss in ``signoff/pending``.
 
-The die is four slices and three channels wide (3,620 um) plus about 30 um of
-margin at the east and west edges, which gives 3,680 um. The strip must be at
-least 260 um tall to hold the keep-out and 10 um of clearance below the slices.
-It is planned at 270 um, and with 10 um margins at the north and south edges
-the die is 1,470 um tall, a ratio of 2.50.
+The top's logic synthesized to 22,519 cells at ``QUEUE_DEPTH`` 4 in the flow
+(17,246 in a plain Yosys count, 15,252 at depth 2). Placed with its buffers it
+takes 0.44 mm2 of the 0.86 mm2 of strip left by the keep-out, 51.5%, so the
+plan's expected miss of the top's utilization does not occur.
 
 Utilization is measured as standard-cell area over core area less macros,
-slices and keep-out. In the slice it is held at 52%. In the top the keep-out
-fixes the strip height. The area left for the top's cells is 1.06 mm² (a core
-of 3,620 x 1,450 um less four slices and the keep-out), about three times the
-0.35 mm² of its 15,000 cells, so the top will run at about 33%. The target of
-52% would need a strip of about 165 um, which cannot hold the keep-out. The
-outline, the keep-out and the slice row take precedence, and the top's figure
-is listed as a miss with its cause from the first floorplan on.
-
-The first synthesis gave 15,000 cells (0.35 mm²) for the slice and 15,000 cells
-for the logic of the top at ``QUEUE_DEPTH`` 4. These are the plan's figures,
-which stand here until the first synthesis has run. The outline is then
-recomputed from the synthesized cell area.
+slices and keep-out. It is held at 52% at both levels.
 
 Power and clock structure
 -------------------------
