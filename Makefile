@@ -8,7 +8,8 @@ include flow/tcspc_top/flow.mk
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci unit pytest model lint function early-slice early-top floorplan-check signoff
+.PHONY: ci unit pytest model lint function early-slice early-top floorplan-check signoff \
+	slice-views-placed top-synth-placed
 
 # continuous integration, as run by .ci/run
 ci:
@@ -34,3 +35,16 @@ early-slice: slice-place
 
 floorplan-check: slice-place
 	scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb flow/tcspc_slice/config.mk
+
+# estimated slice views from placement, so that CI can synthesize the top before the
+# slice is routed
+PLACED_VIEWS = build/views_placed/tcspc_slice
+
+slice-views-placed: slice-place
+	for corner in slow fast; do \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/write_placed_views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/3_place.odb VIEW_DIR=$(abspath $(PLACED_VIEWS)) || exit 1; \
+	done
+
+top-synth-placed: slice-views-placed
+	$(MAKE) top-synth SLICE_VIEW_DIR=$(abspath $(PLACED_VIEWS)) TOP_WORK=$(abspath build/tcspc_top_ci)

@@ -44,9 +44,9 @@ step slice-place make slice-place
 step slice-floorplan-check make floorplan-check
 step slice-early signoff_step build/ci/slice-early.verdict signoff/tcspc_slice.toml \
     --early build/tcspc_slice/results/ihp-sg13g2/tcspc_slice/base/3_place.odb -j 8 --out build/ci/signoff_slice_early
-step top-synth make top-synth
+step top-synth make top-synth-placed
 step top-early signoff_step build/ci/top-early.verdict signoff/tcspc_top.toml \
-    --early build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/1_2_yosys.v -j 8 --out build/ci/signoff_top_early
+    --early build/tcspc_top_ci/results/ihp-sg13g2/tcspc_top/base/1_2_yosys.v -j 8 --out build/ci/signoff_top_early
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
