@@ -11,7 +11,8 @@ run                    level        stage  WNS        TNS    hold WNS  overfl DR
 slice-two-columns      tcspc_slice  place  +0.47      0      -0.075    n/a    n/a   200,827      slice_two_columns.rst
 slice-one-column       tcspc_slice  grt    +0.740     0      +0.026    0      n/a   212,223      slice_one_column.rst
 top-first-placement    tcspc_top    place  -0.615     n/a    n/a       n/a    n/a   442,800      top_first_placement.rst
+slice-routed           tcspc_slice  final  +0.628     0      +0.007    0      0     212,278      slice_routed_signoff.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
-The DRC count is that of detailed routing, which neither run reached. Hold at
-placement is from ideal clocks and is only indicative.
+The DRC count is the router's and the kit deck's. Hold at placement is from
+ideal clocks and is only indicative.

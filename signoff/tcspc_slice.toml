@@ -1,6 +1,9 @@
 include = "signoff/tcspc_slice.limits.toml"
 design = "designs/tcspc_slice.json"
 
+# hclk and tclk come from one synthesizer, and their rising edges coincide every 25 ns
+related_clocks = [["hclk", "tclk"]]
+
 [files]
 synth = "build/tcspc_slice/results/ihp-sg13g2/tcspc_slice/base/1_2_yosys.v"
 odb = "build/tcspc_slice/results/ihp-sg13g2/tcspc_slice/base/6_final.odb"
@@ -72,3 +75,18 @@ output_ns = [0.0, 24.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# scan is stitched after global placement, so neither the synthesized netlist nor the
+# RTL has it; the chains are flushed by scripts/scan_flush.sh
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# the slice receives its resets already bypassed by the top's test_mode, so the port
+# is there only to keep the slice's and the top's scan interface alike
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "reset bypass in test mode is made in the top's clock_reset"

@@ -160,6 +160,10 @@ module histogram_scoreboard
     return total;
   endfunction
 
+  function automatic bit page_received(int page);
+    return page >= 0 && page < page_slot.size() && page_slot[page] >= 0;
+  endfunction
+
   function automatic int received_bin(int page, int channel, int bin);
     return received[page_slot[page] * PAGE_BINS + channel * BINS + bin];
   endfunction

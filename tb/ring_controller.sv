@@ -258,7 +258,8 @@ module ring_controller
   endtask
 
   // requests back to back, 16 idle cycles apart, replies collected in order
-  task automatic read_burst(input int addresses [$], output logic [31:0] values [$], output bit lost);
+  task automatic burst(input bit write, input int addresses [$], input logic [31:0] data [$],
+                       output logic [31:0] values [$], output bit lost);
     int ids [$];
     int count;
     count = addresses.size();
@@ -268,7 +269,7 @@ module ring_controller
       begin
         for (int k = 0; k < count; k++) begin
           int id;
-          send_frame(request(1'b0, addresses[k], 32'd0), RING_REPLY, id);
+          send_frame(request(write, addresses[k], data[k]), RING_REPLY, id);
           ids.push_back(id);
         end
       end
@@ -285,6 +286,19 @@ module ring_controller
         end
       end
     join
+  endtask
+
+  task automatic read_burst(input int addresses [$], output logic [31:0] values [$], output bit lost);
+    logic [31:0] zeros [$];
+    foreach (addresses[k]) begin
+      zeros.push_back(32'd0);
+    end
+    burst(1'b0, addresses, zeros, values, lost);
+  endtask
+
+  task automatic write_burst(input int addresses [$], input logic [31:0] data [$],
+                             output logic [31:0] values [$], output bit lost);
+    burst(1'b1, addresses, data, values, lost);
   endtask
 
   task automatic forward(input logic [47:0] frame, output bit lost);

@@ -11,6 +11,10 @@ module tcspc_tb;
   localparam int BIN_BANK0 = 3;
   localparam int BIN_RAW = 4;
 
+  localparam int DIRECT_CORRECTED = 0;
+  localparam int DIRECT_REDUCED = 1;
+  localparam int DIRECT_BIN = 2;
+
   localparam int QUIET_CYCLES = 40;
   localparam int BUSY_CYCLES = 300;
 
@@ -132,8 +136,18 @@ module tcspc_tb;
   int latency_cycles;
   longint conversions_sent;
 
+  // directed conversions: per channel, the slot to send in and a corrected time, reduced time or bin
+  bit directed_on;
+  int directed_kind;
+  int directed_clock;
+  int directed_slot [CHANNELS][$];
+  int directed_value [CHANNELS][$];
+  int directed_bins [CHANNELS][$];
+  int directed_counts [PAGE_BINS];
+
   bit drops_read;
   bit drops_allowed;
+  int drop_cleared [CHANNELS];
   bit marker_loop;
   bit marker_loop_running;
 
@@ -146,7 +160,6 @@ module tcspc_tb;
     mark_pixel = 1'b0;
     mark_line = 1'b0;
     scan_en = 1'b0;
-    test_mode = 1'b0;
     scan_in = '0;
     active_config = reset_config();
     written_config = active_config;
@@ -172,8 +185,12 @@ module tcspc_tb;
     drops_allowed = 1'b0;
     marker_loop = 1'b0;
     marker_loop_running = 1'b0;
+    directed_on = 1'b0;
+    directed_kind = DIRECT_BIN;
+    directed_clock = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       drop_expected[c] = 0;
+      drop_cleared[c] = 0;
       hammer_bin[c] = 0;
       fixed_bin[c] = 0;
       next_bin[c] = 0;
@@ -212,8 +229,11 @@ module tcspc_tb;
     case (test_name)
       "markers": limit_us = 1600.0;
       "saturate": limit_us = 2400.0;
-      "ring": limit_us = 1200.0;
+      "ring": limit_us = 1500.0;
+      "config": limit_us = 1500.0;
+      "one_bank": limit_us = 1200.0;
       "random": limit_us = 1200.0;
+      "resets": limit_us = 1100.0;
       default: limit_us = 900.0;
     endcase
     #(limit_us * 1000.0);
@@ -259,6 +279,7 @@ module tcspc_tb;
     logic [31:0] valid;
     logic [383:0] times;
     int fired [$];
+    int chosen [$];
     int channel;
     int dither;
     int time_code;
@@ -267,7 +288,9 @@ module tcspc_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       times[12*c +: 12] = 12'(random_next(random_state));
     end
-    if (traffic_on && sample_ps >= traffic_from_ps && traffic_slots_left != 0) begin
+    if (directed_on) begin
+      plan_directed(fired, chosen);
+    end else if (traffic_on && sample_ps >= traffic_from_ps && traffic_slots_left != 0) begin
       plan_slot(fired);
       if (traffic_slots_left > 0) begin
         traffic_slots_left--;
@@ -276,7 +299,7 @@ module tcspc_tb;
     foreach (fired[k]) begin
       channel = fired[k];
       dither = int'(code_in_use[8*channel +: 8]);
-      time_code = choose_time(channel, dither);
+      time_code = directed_on ? chosen[k] : choose_time(channel, dither);
       valid[channel] = 1'b1;
       times[12*channel +: 12] = 12'(time_code);
       record(sample_ps, channel, time_code, dither);
@@ -309,6 +332,46 @@ module tcspc_tb;
     end
     rotation_pointer = (rotation_pointer + count) % members.size();
   endtask
+
+  // heads whose slot has come; a corrected time that this dither code cannot give waits for another code
+  function automatic void plan_directed(ref int fired [$], ref int chosen [$]);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int time_code;
+      if (directed_slot[c].size() == 0 || directed_slot[c][0] > directed_clock) begin
+        continue;
+      end
+      time_code = directed_time(c, directed_value[c][0], int'(code_in_use[8*c +: 8]));
+      if (time_code < 0) begin
+        continue;
+      end
+      fired.push_back(c);
+      chosen.push_back(time_code);
+      void'(directed_slot[c].pop_front());
+      void'(directed_value[c].pop_front());
+    end
+    directed_clock++;
+  endfunction
+
+  function automatic int directed_time(int channel, int value, int dither);
+    int shift;
+    int period;
+    int corrected [$];
+    shift = int'(active_config.shift[channel]);
+    period = int'(active_config.period);
+    case (directed_kind)
+      DIRECT_BIN: return time_in_bin(channel, value, dither);
+      DIRECT_REDUCED: corrected = {value, value - period, value + period};
+      default: corrected = {value};
+    endcase
+    foreach (corrected[k]) begin
+      int time_code;
+      time_code = corrected[k] + dither - shift;
+      if (time_code >= 0 && time_code <= 4095) begin
+        return time_code;
+      end
+    end
+    return -1;
+  endfunction
 
   function automatic int choose_time(int channel, int dither);
     int bin;
@@ -368,6 +431,12 @@ module tcspc_tb;
     end
     conversions_sent++;
     first = counted_bin(active_config, channel, time_code, dither);
+    if (directed_on) begin
+      directed_bins[channel].push_back(first);
+      if (first >= 0) begin
+        directed_counts[channel * BINS + first]++;
+      end
+    end
     second = write_in_flight ? counted_bin(written_config, channel, time_code, dither) : first;
     if (sample_ps < accept_after_ps) begin
       if (first == second) begin
@@ -545,9 +614,22 @@ module tcspc_tb;
     u_score.start_epoch(release_ps);
   endtask
 
-  // resets start high and fall at 1 us, after the internal resets have risen, because a flop whose
-  // asynchronous reset starts low in simulation never sees the edge
-  task automatic start_run(int phase, logic [31:0] enables);
+  // power-up reset through the test bypass
+  // A flop whose asynchronous reset is low from time 0 sees no falling edge in simulation, and a
+  // register behind a closed clock gate then keeps its start value. In test mode every internal
+  // reset follows rst_n, so rst_n falls at 1 ns, before the first clock edge, and every reset net
+  // falls with it. Test mode ends while rst_n holds the synchronizers in reset.
+  initial begin
+    test_mode = 1'b1;
+    #(1.0);
+    rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(4.0);
+    test_mode = 1'b0;
+  end
+
+  task automatic power_up(int phase);
     #(1000.0);
     rst_n = 1'b0;
     link_rst_n = 1'b0;
@@ -557,6 +639,10 @@ module tcspc_tb;
     ring_rst_n = 1'b1;
     #(100.0);
     release_reset(phase);
+  endtask
+
+  task automatic start_run(int phase, logic [31:0] enables);
+    power_up(phase);
     write_register(REG_ENABLE, enables);
     check_registers('{REG_ENABLE, REG_TIMEBASE, REG_BANK_MAP0, REG_CHANNEL + 0}, 1'b0);
   endtask
@@ -608,16 +694,13 @@ module tcspc_tb;
     endcase
   endfunction
 
-  task automatic write_register(int address, logic [31:0] data);
+  // configuration after a write; a shift not below the period is refused
+  function automatic config_t apply_write(config_t setting, int address, logic [31:0] data, output bit rejected);
     config_t updated;
-    int id;
-    logic [47:0] frame;
-    bit lost;
-    bit rejected;
-    updated = active_config;
+    updated = setting;
     rejected = 1'b0;
     if (address < CHANNELS) begin
-      if (data[11:0] >= active_config.period) begin
+      if (data[11:0] >= setting.period) begin
         rejected = 1'b1;
       end else begin
         updated.shift[address] = data[11:0];
@@ -636,12 +719,12 @@ module tcspc_tb;
         default: ;
       endcase
     end
-    written_config = updated;
-    write_in_flight = 1'b1;
-    u_ring.send_frame(u_ring.request(1'b1, address, data), RING_REPLY, id);
-    u_ring.wait_reply_start(id);
-    active_config = written_config;
-    write_in_flight = 1'b0;
+    return updated;
+  endfunction
+
+  // a cleared drop counter keeps its last count in the total that the scoreboard allows for, so a
+  // counter is cleared only while no conversion can be dropped and after it has been read
+  function automatic void apply_effects(int address, logic [31:0] data, bit rejected);
     if (rejected) begin
       cfg_error = 1'b1;
     end
@@ -655,13 +738,64 @@ module tcspc_tb;
       expected_abort = 0;
     end
     if (address >= REG_DROP_COUNT && address < REG_DROP_COUNT + CHANNELS) begin
+      drop_cleared[address - REG_DROP_COUNT] += drop_expected[address - REG_DROP_COUNT];
       drop_expected[address - REG_DROP_COUNT] = 0;
     end
+  endfunction
+
+  function automatic void check_write_reply(int address, logic [31:0] data, logic [31:0] reply);
+    if (address != REG_STATUS && reply !== data && reply !== register_value(address)) begin
+      fail($sformatf("write of %08h to register %03h answered with %08h", data, address, reply));
+    end
+  endfunction
+
+  task automatic write_register(int address, logic [31:0] data);
+    int id;
+    logic [47:0] frame;
+    bit lost;
+    bit rejected;
+    written_config = apply_write(active_config, address, data, rejected);
+    write_in_flight = 1'b1;
+    u_ring.send_frame(u_ring.request(1'b1, address, data), RING_REPLY, id);
+    u_ring.wait_reply_start(id);
+    active_config = written_config;
+    write_in_flight = 1'b0;
+    apply_effects(address, data, rejected);
     u_ring.wait_reply(id, frame, lost);
     if (lost) begin
       fail($sformatf("write of %08h to register %03h lost", data, address));
-    end else if (address != REG_STATUS && frame[31:0] !== data && frame[31:0] !== register_value(address)) begin
-      fail($sformatf("write of %08h to register %03h answered with %08h", data, address, frame[31:0]));
+    end else begin
+      check_write_reply(address, data, frame[31:0]);
+    end
+  endtask
+
+  // writes back to back, with no conversion sent, so that none is binned under a mix of them
+  task automatic write_registers(int addresses [$], logic [31:0] data [$]);
+    config_t updated;
+    bit rejected [$];
+    logic [31:0] replies [$];
+    bit lost;
+    if (traffic_on || directed_on) begin
+      fail("bench: registers written back to back during traffic");
+    end
+    updated = active_config;
+    foreach (addresses[k]) begin
+      bit refused;
+      updated = apply_write(updated, addresses[k], data[k], refused);
+      rejected.push_back(refused);
+    end
+    u_ring.write_burst(addresses, data, replies, lost);
+    active_config = updated;
+    written_config = updated;
+    foreach (addresses[k]) begin
+      apply_effects(addresses[k], data[k], rejected[k]);
+    end
+    if (lost) begin
+      fail($sformatf("a burst of %0d writes lost", addresses.size()));
+      return;
+    end
+    foreach (addresses[k]) begin
+      check_write_reply(addresses[k], data[k], replies[k]);
     end
   endtask
 
@@ -722,7 +856,7 @@ module tcspc_tb;
         fail($sformatf("DROP_COUNT of channel %0d has reserved bits set: %08h", c, values[c]));
       end
       drops_read = 1'b1;
-      u_score.set_drops(c, int'(values[c][15:0]));
+      u_score.set_drops(c, drop_cleared[c] + int'(values[c][15:0]));
       drop_expected[c] = int'(values[c][15:0]);
       total += longint'(values[c][15:0]);
     end
@@ -741,6 +875,90 @@ module tcspc_tb;
         end
       end
     end
+  endtask
+
+  // directed conversions
+
+  // the page that fills next holds the directed conversions alone
+  task automatic begin_directed(int kind);
+    int page;
+    if (traffic_on) begin
+      fail("bench: directed conversions during traffic");
+    end
+    wait_cycles(100);
+    wait_pages(40.0);
+    pixel(0, page);
+    wait_cycles(100);
+    directed_kind = kind;
+    directed_clock = 0;
+    foreach (directed_counts[k]) begin
+      directed_counts[k] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      directed_slot[c].delete();
+      directed_value[c].delete();
+      directed_bins[c].delete();
+    end
+    directed_on = 1'b1;
+  endtask
+
+  function automatic void queue_directed(int channel, int slot, int value);
+    directed_slot[channel].push_back(slot);
+    directed_value[channel].push_back(value);
+  endfunction
+
+  function automatic bit directed_pending();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (directed_slot[c].size() > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic end_directed(output int page);
+    while (directed_pending()) begin
+      @(posedge tclk);
+    end
+    @(posedge tclk);
+    #(2.0);
+    directed_on = 1'b0;
+    wait_cycles(300);
+    pixel(0, page);
+    wait_pages(40.0);
+  endtask
+
+  // bin b of channel c lies in the bank given
+  function automatic int bank_bin(int channel, int bank, int group);
+    return 4 * (group % 32) + (bank - int'(active_config.bank_map[channel]) + 4) % 4;
+  endfunction
+
+  task automatic check_directed_page(int page, string label);
+    int wrong;
+    longint sent;
+    longint counted;
+    if (!u_score.page_received(page)) begin
+      fail($sformatf("%s: page not received", label));
+      return;
+    end
+    wrong = 0;
+    sent = 0;
+    counted = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < BINS; b++) begin
+        int seen;
+        seen = u_score.received_bin(page, c, b);
+        sent += directed_counts[c * BINS + b];
+        counted += seen;
+        if (seen != directed_counts[c * BINS + b]) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("%s: channel %0d bin %0d reads %0d, expected %0d", label, c, b, seen, directed_counts[c * BINS + b]));
+          end
+        end
+      end
+    end
+    $display("%s: %0d counted of %0d expected, %0d bins wrong", label, counted, sent, wrong);
   endtask
 
   function automatic logic [31:0] channel_setting(int shift, int low, int high);
@@ -831,6 +1049,83 @@ module tcspc_tb;
     if (rate < 0.99) begin
       fail($sformatf("one bank took %0.4f events per cycle, not one per cycle", rate));
     end
+
+    queue_depth();
+  endtask
+
+  // bursts on one bank that fill every queue to 3, to 4 and past it; the bench takes the queue depth
+  // to be 4, the default of tcspc_top, which it cannot read
+  task automatic queue_depth();
+    int page;
+    int group [CHANNELS];
+    int baseline [CHANNELS];
+    int start;
+    int dropped_total;
+    longint dropped;
+    if (!drops_read) begin
+      fail("bench: drop counts not read before the queue bursts");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      baseline[c] = drop_expected[c];
+      group[c] = c;
+    end
+    begin_directed(DIRECT_BIN);
+
+    // three per channel in consecutive tclk cycles
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        queue_directed(c, k, bank_bin(c, 0, group[c]++));
+      end
+    end
+
+    // four per channel, then one every 22 tclk cycles, which is 33 hclk cycles or one more than a
+    // round of 32 grants, so that at some grant of each queue an event arrives in the same cycle;
+    // a queue granted before its fourth event never holds 3 at that grant, so a lone event of
+    // another channel first moves the round-robin start, a different one on each bank
+    start = 200;
+    for (int bank = 0; bank < 4; bank++) begin
+      queue_directed(8 * bank + 3, start - 100, bank_bin(8 * bank + 3, bank, group[8 * bank + 3]++));
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          queue_directed(c, start + k, bank_bin(c, bank, group[c]++));
+        end
+        for (int n = 0; n < 36; n++) begin
+          queue_directed(c, start + 29 + 22 * n, bank_bin(c, bank, group[c]++));
+        end
+      end
+      start += 29 + 22 * 36 + 200;
+    end
+    end_directed(page);
+    check_directed_page(page, "queues filled to 3 and 4");
+
+    // five per channel
+    begin_directed(DIRECT_BIN);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 5; k++) begin
+        queue_directed(c, k, bank_bin(c, 0, c + k));
+      end
+    end
+    end_directed(page);
+    read_drop_counts(dropped);
+    dropped_total = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int extra;
+      extra = drop_expected[c] - baseline[c];
+      dropped_total += extra;
+      if (extra < 0 || extra > 1) begin
+        fail($sformatf("DROP_COUNT of channel %0d rose by %0d in a burst of five", c, extra));
+      end else if (extra == 1 && directed_bins[c].size() == 5) begin
+        directed_counts[c * BINS + directed_bins[c][4]]--;
+      end
+    end
+    check_directed_page(page, "bursts of five");
+
+    // one grant per cycle, and the fifth event arrives 6 cycles after the first, so only the few
+    // queues granted in between can take it; 8 allows a cycle of skew between slices
+    $display("bursts of five: %0d dropped", dropped_total);
+    if (dropped_total < CHANNELS - 8) begin
+      fail($sformatf("%0d of %0d fifth events dropped in a burst of five on one bank", dropped_total, CHANNELS));
+    end
   endtask
 
   // a page read out with ro_ready high, then every bin at the extreme periods
@@ -898,6 +1193,7 @@ module tcspc_tb;
   task automatic test_resets();
     int page;
     int addresses [$];
+    logic [31:0] data [$];
     longint moment;
     mark_pixel = 1'b1;
     mark_line = 1'b1;
@@ -922,6 +1218,20 @@ module tcspc_tb;
     write_register(REG_CHANNEL + 3, channel_setting(100, 5, 120));
     write_register(REG_BANK_MAP1, 32'h1b1b_1b1b);
     write_register(REG_TIMEBASE, timebase(3900));
+
+    // every field of every CHANNEL word away from its reset value, and cfg_error set by a refused shift
+    traffic_on = 1'b0;
+    addresses = {REG_BANK_MAP0};
+    data = {32'h0f0f_3c3c};
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_CHANNEL + c);
+      data.push_back(channel_setting(1 + 97 * c, 1 + c % 7, 100 + c % 27));
+    end
+    addresses.push_back(REG_CHANNEL + 7);
+    data.push_back(channel_setting(3950, 0, 127));
+    write_registers(addresses, data);
+    traffic_on = 1'b1;
+
     wait_cycles(500);
     pixel(0, page);
     wait_beat(500);
@@ -929,7 +1239,11 @@ module tcspc_tb;
     assert_reset();
     wait_cycles(40);
     release_reset(1);
-    addresses = {REG_CHANNEL + 3, REG_BANK_MAP1, REG_TIMEBASE, REG_ENABLE, REG_OVERRUN, REG_ABORT, REG_DROP_COUNT + 3, REG_STATUS};
+    addresses = {};
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_CHANNEL + c);
+    end
+    addresses = {addresses, REG_BANK_MAP0, REG_BANK_MAP1, REG_TIMEBASE, REG_ENABLE, REG_OVERRUN, REG_ABORT, REG_DROP_COUNT + 3, REG_STATUS};
     fork
       begin
         @(posedge hclk);
@@ -1049,7 +1363,10 @@ module tcspc_tb;
     int page;
     int addresses [$];
     logic [31:0] canary;
-    start_run(1, 32'hffff_fdff);
+    power_up(1);
+    check_reset_values();
+    write_register(REG_ENABLE, 32'hffff_fdff);
+    check_registers('{REG_ENABLE, REG_TIMEBASE, REG_BANK_MAP0, REG_CHANNEL + 0}, 1'b0);
     set_traffic('1, 2, 1, BIN_ROTATE);
     traffic_from_ps = accept_after_ps;
     traffic_on = 1'b1;
@@ -1107,6 +1424,43 @@ module tcspc_tb;
     wait_cycles(100);
     pixel(0, page);
     wait_pages(40.0);
+  endtask
+
+  // every register after rst_n, before any write
+  task automatic check_reset_values();
+    int addresses [$];
+    int id;
+    logic [47:0] frame;
+    bit lost;
+    longint answered_ps;
+    logic [31:0] allowed;
+
+    // STATUS while the clear after reset still runs: clear_done must be 0, phase_ok may be set
+    u_ring.send_frame(u_ring.request(1'b0, REG_STATUS, 32'd0), RING_REPLY, id);
+    u_ring.wait_reply_start(id);
+    answered_ps = now_ps();
+    u_ring.wait_reply(id, frame, lost);
+    allowed = (answered_ps < release_ps + longint'(512.0 * HCLK_NS * 1000.0)) ? 32'h0000_0001 : 32'h0000_0003;
+    if (lost) begin
+      fail("the first STATUS read after reset was lost");
+    end else if ((frame[31:0] & ~allowed) !== 32'd0) begin
+      fail($sformatf("STATUS reads %08h %0.1f us after reset", frame[31:0], real'(answered_ps - release_ps) / 1.0e6));
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_CHANNEL + c);
+    end
+    addresses.push_back(REG_ENABLE);
+    addresses.push_back(REG_BANK_MAP0);
+    addresses.push_back(REG_BANK_MAP1);
+    addresses.push_back(REG_TIMEBASE);
+    addresses.push_back(REG_OVERRUN);
+    addresses.push_back(REG_ABORT);
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_DROP_COUNT + c);
+    end
+    addresses.push_back(REG_STATUS);
+    check_registers(addresses, 1'b0);
   endtask
 
   task automatic forward_check(logic [47:0] frame);
@@ -1375,6 +1729,112 @@ module tcspc_tb;
     pixel(0, page);
     wait_pages(60.0);
     check_register(REG_STATUS, 1'b1);
+
+    correction_edges();
+    scale_clamp();
+  endtask
+
+  // corrected times at the edges of the one-step correction on every channel, at periods short
+  // enough for 2P to be reached
+  task automatic correction_edges();
+    int addresses [$];
+    logic [31:0] data [$];
+
+    // even channels with shifts just below the period
+    addresses = {REG_TIMEBASE, REG_BANK_MAP0, REG_BANK_MAP1};
+    data = {timebase(1500), 32'he4e4_e4e4, 32'he4e4_e4e4};
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_CHANNEL + c);
+      data.push_back(channel_setting((c % 2 == 0) ? 1499 - (3 * c) % 40 : (7 * c) % 50, 0, 127));
+    end
+    write_registers(addresses, data);
+    directed_corrections(40, "corrections at period 1500");
+
+    addresses = {REG_TIMEBASE};
+    data = {timebase(2100)};
+    write_registers(addresses, data);
+    directed_corrections(40, "corrections at period 2100");
+
+    // small shifts, so that every channel reaches below -P
+    addresses = {REG_TIMEBASE};
+    data = {timebase(150)};
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_CHANNEL + c);
+      data.push_back(channel_setting((5 * c) % 41, 0, 127));
+    end
+    write_registers(addresses, data);
+    directed_corrections(40, "corrections at period 150");
+  endtask
+
+  task automatic directed_corrections(int count, string label);
+    int period;
+    int page;
+    begin_directed(DIRECT_CORRECTED);
+    period = int'(active_config.period);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int shift;
+      int lowest;
+      int highest;
+      int slot;
+      int values [$];
+      shift = int'(active_config.shift[c]);
+      values = {-period - 2, -period - 1, -period, -period + 1, -2, -1, 0, 1, period - 2, period - 1, period, period + 1,
+                2 * period - 2, 2 * period - 1, 2 * period, 2 * period + 1, 3 * period};
+      for (int k = 0; k < count; k++) begin
+        if (k % 2 == 0) begin
+          values.push_back(shift - 256 + random_below(random_state, 4352));
+        end else begin
+          values.push_back(-period - 20 + random_below(random_state, 3 * period + 40));
+        end
+      end
+
+      // times that one dither code in six or more can reach
+      lowest = shift - 212;
+      highest = shift + 4042;
+      slot = c / 4;
+      foreach (values[k]) begin
+        if (values[k] >= lowest && values[k] <= highest) begin
+          queue_directed(c, slot, values[k]);
+          slot += 8;
+        end
+      end
+    end
+    end_directed(page);
+    check_directed_page(page, label);
+  endtask
+
+  // a scale above 2^23 / P: every product from 128 << 16 up clamps to bin 127
+  task automatic scale_clamp();
+    int addresses [$];
+    logic [31:0] data [$];
+    int ranges [$];
+    int page;
+    addresses = {REG_TIMEBASE};
+    data = {{16'hffff, 4'd0, 12'd4000}};
+    write_registers(addresses, data);
+    begin_directed(DIRECT_REDUCED);
+
+    // reduced times whose product has one of bits 23 to 27 alone above bit 22, and the top of the period
+    ranges = {129, 144, 257, 288, 513, 576, 1025, 1152, 2049, 2176, 3840, 3999};
+    for (int c = 0; c < CHANNELS; c++) begin
+      int slot;
+      slot = c / 4;
+      for (int reduced = 0; reduced < 136; reduced++) begin
+        queue_directed(c, slot, reduced);
+        slot += 8;
+      end
+      for (int k = 0; k < ranges.size(); k += 2) begin
+        queue_directed(c, slot, ranges[k]);
+        queue_directed(c, slot + 8, ranges[k + 1]);
+        slot += 16;
+        for (int n = 0; n < 4; n++) begin
+          queue_directed(c, slot, ranges[k] + random_below(random_state, ranges[k + 1] - ranges[k] + 1));
+          slot += 8;
+        end
+      end
+    end
+    end_directed(page);
+    check_directed_page(page, "scale 65535 at period 4000");
   endtask
 
   // random bins at 4.8 per tclk cycle, ro_ready throttled, lines at random offsets, writes during traffic
