@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows 1 to 20
-come from that review and rows 21 to 24 from a second review of the plan. The
+come from that review and rows 21 to 24 from a second review of the plan.
+Row 25 is a change of the floorplan that the first placement forced. It was
+found by a run, not by a review, and has not had an independent review. The
 fixes are part of the Specification. A bench run is named by its plusarg.
 
 .. list-table::
@@ -53,7 +55,7 @@ fixes are part of the Specification. A bench run is named by its plusarg.
      - serious
      - ``ring_rst_n`` keeps the address, data and write registers of a
        request. A new request waits for the acknowledge to fall.
-     - ``test=ring_reset``
+     - ``test=ring``
    * - 6
      - ``hclk`` configuration registers in the slice fed F1 and F2 on
        ``tclk`` within 4.17 ns and failed setup by about 1.4 ns (F1) and
@@ -113,14 +115,14 @@ fixes are part of the Specification. A bench run is named by its plusarg.
      - minor
      - The valid bits shift every cycle, so an entry leaves within three
        cycles.
-     - ``formal/increment_pipeline.m``, ``test=repeat_hits``
+     - ``formal/increment_pipeline.m``, ``test=saturate``
    * - 14
      - ``link_rst_n`` after the sweep, with the last beats still in the
        FIFO, lost them without counting an abort.
      - minor
      - A page that loses beats in the sweep or in the FIFO is counted, from a
        copy of the reset synchronized into ``hclk``.
-     - ``test=link_reset``
+     - ``test=link``
    * - 15
      - A phase detector released before the ``tclk`` toggle runs finds a false
        common edge in about two cases of three. The events of one ``tclk``
@@ -164,7 +166,7 @@ fixes are part of the Specification. A bench run is named by its plusarg.
      - minor
      - First answered by stating a longer shortest dwell. Replaced by the fix
        of row 21.
-     - ``test=dwell``
+     - ``test=one_bank``
    * - 21
      - The required 21 us dwell still loses pixels under one-bank traffic when
        the page is tagged at enqueue, because the drain waits for the old
@@ -173,7 +175,7 @@ fixes are part of the Specification. A bench run is named by its plusarg.
      - The page and its map copy are taken at grant. The drain waits only for
        the fixed depth after allocation, and the shortest dwell no longer
        depends on the queues.
-     - ``test=dwell`` (about ten pixels at 21 us under one-bank traffic,
+     - ``test=one_bank`` (about ten pixels at 21 us under one-bank traffic,
        ``OVERRUN`` stays 0), ``formal/page_protocol.m``
    * - 22
      - ``link_rst_n`` cleared ``hclk`` registers asynchronously while they fed
@@ -183,7 +185,7 @@ fixes are part of the Specification. A bench run is named by its plusarg.
      - ``link_rst_n`` acts asynchronously on the ``oclk`` side only. The
        ``hclk`` side acts on a synchronized copy, records the abort, discards
        to the end of the page and then clears the FIFO write side.
-     - ``test=link_reset`` (during a sweep stalled for credit, and after the
+     - ``test=link`` (during a sweep stalled for credit, and after the
        sweep with beats still queued), sign-off crossing check
    * - 23
      - After a swap both page units must increment, because old events still
@@ -193,10 +195,20 @@ fixes are part of the Specification. A bench run is named by its plusarg.
        and by ``dr_page`` for the drain, and a swap does not clear the
        forwarding valid bits. Since row 21 the pages no longer interleave at
        a slice, but the rule stands.
-     - ``test=repeat_hits`` across swaps, ``formal/increment_pipeline.m``
+     - ``test=saturate`` across swaps, ``formal/increment_pipeline.m``
    * - 24
      - A swap delayed by a drain took the line flag of the next pixel.
      - minor
      - The line flag is stored with the held pixel marker, or with the page
        that its marker has already closed.
      - ``test=markers`` (delayed swap with ``ro_ready`` throttled)
+   * - 25
+     - The plan's two SRAM columns side by side fix the slice width at 946 um.
+       At the measured cell area the slice is 946 x 798 um at 52%, and the die
+       would be about 3,900 x 1,070 um, or 3.6:1 against about 2.5:1.
+     - serious
+     - The four SRAMs stand in one column on the west edge of the slice, still
+       in R0 and MX, with the logic east of it. The die is 2.31:1, which stays
+       listed as a miss in ``signoff/pending``.
+     - ``scripts/check_floorplan.py`` (orientation, utilization, pin sides),
+       runs ``slice_two_columns`` and ``slice_one_column``

@@ -544,8 +544,8 @@ run                     traffic                                             figu
                                                                             2,048
 ======================  ==================================================  ===============================
 
-The directed runs (``test=resets``, ``test=markers``, ``test=link_reset``,
-``test=ring_reset``, ``test=config``, ``test=repeat_hits`` and ``test=dwell``)
+The directed runs (``test=resets``, ``test=markers``, ``test=link``,
+``test=ring``, ``test=config``, ``test=saturate`` and ``test=one_bank``)
 cover the cases of the Design review document. Each reset is applied alone in
 mid-traffic and followed by an access in the first cycle that the Interface
 document allows. The unit testbench ``tb/unit/latency_tb.sv`` time-stamps

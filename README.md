@@ -10,20 +10,23 @@ stream. The design has two levels, four hardened slices (`tcspc_slice`, eight
 front ends and a bank of four 512x16 two-port SRAMs each) under the top
 (`tcspc_top`, queues, crossbar, page swap, drain, readout and register ring).
 
-![tcspc_slice after global routing](runs/tcspc_slice_grt.png)
+![tcspc_slice routed](runs/tcspc_slice_final.png)
 
-The slice after global routing (SRAMs grey on the west edge, page units
-orange, front ends blue, slice configuration green). Run
-`slice-one-column` in `runs/`.
+The routed slice: the four SRAMs in one column on the west edge with their
+page units in the two channels, the eight front ends and the rest of the
+logic east of it (colours by module). Run `slice-routed` in `runs/`.
 
-**Status: not signed off.** Both levels are placed at full size. The slice is
-through the clock tree and global routing; the top is placed on a stand-in
-view of the slice. No level has been routed in detail, and no full `signoff`
-run has been made at either level.
+**Status: not signed off.** The slice is routed to GDS, and its first full
+`signoff` run passes timing in both modes at every corner, DRC, LVS,
+antennas, IR drop, clocks, coverage and mutants; gatesim, equivalence,
+crossings, structure, electrical and record failed on causes that are listed
+in `signoff/pending` with their fixes, which have not been rerun. The top is
+placed and taken through its clock tree on estimated slice views, and is not
+routed.
 
 ## Targets and measured results
 
-Figures from commit 639857e and earlier. Each names the run that gave it:
+The RTL and bench behind these figures are those of commit 30323c1; the layout figures come from the runs named. Each names the run that gave it:
 `runs/` holds the record of each layout run, `bench` is
 `signoff run signoff/tcspc_top.toml --only bench`.
 
@@ -34,12 +37,14 @@ Figures from commit 639857e and earlier. Each names the run that gave it:
 | events per cycle aimed at one bank | 0.99 at least | 1.0 | bench, test=one_bank |
 | page drain with `ro_ready` high (oclk cycles) | 2048 at most | 2048 | bench, test=drain |
 | latency, TDC port to SRAM write (hclk cycles) | 14 at most | 11 | `tb/unit/latency_tb.sv` |
-| slice setup, slow corner, OCV (ns) | 0 at least | +0.740 | slice-one-column (global route) |
-| slice hold, fast corner (ns) | 0 at least | +0.026 | slice-one-column (global route) |
-| slice clock skew hclk / tclk (ns) | 0.6 at most | 0.236 / 0.178 | slice-one-column |
-| slice insertion (ns) | 2.7 at most | 1.458 | slice-one-column |
-| hclk against tclk at crossing pairs, slice (ns) | 0.5 at most | 0.156 | slice-one-column |
-| slice hold buffers (share of cell area) | 8% at most | 1.25% | slice-one-column |
+| slice setup, slow corner, OCV, func / shift (ns) | 0 at least | +0.628 / +12.276 | slice-routed (signoff) |
+| slice hold, slow / typical / fast (ns) | 0 at least | +0.183 / +0.073 / +0.007 | slice-routed (signoff) |
+| slice clock skew (ns) | 0.6 at most | 0.381 | slice-routed (signoff) |
+| slice insertion, mean at slow (ns) | 2.7 at most | 1.265 | slice-routed (signoff) |
+| hclk against tclk at crossing pairs, slice (ns) | 0.5 at most | 0.156 | slice-one-column (global route) |
+| slice hold buffers (share of cell area) | 8% at most | 1.25% | slice-one-column (global route) |
+| slice static IR drop | 2.0% at most | 0.18% | slice-routed (signoff) |
+| slice DRC, LVS, antennas | clean | clean | slice-routed (signoff) |
 | slice utilization | 52% | 51.9% | slice-one-column (placement) |
 | top utilization | 52% | 51.5% (estimate, stand-in slice view) | top placement, first round |
 | top setup, slow corner (ns) | 0 at least | -0.615 before repair (estimate) | top placement, first round |
@@ -47,8 +52,10 @@ Figures from commit 639857e and earlier. Each names the run that gave it:
 | die aspect ratio | about 2.5:1 | 2.31:1 (3041 x 1315 um) | top placement, first round |
 | top insertion from clock ports (ns) | 5.1 at most | not built | |
 | top hold buffers | 10% at most | not built | |
-| static IR drop, slice / top | 2.0% / 1.0% | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| top static IR drop | 1.0% at most | not run | |
+| top DRC, LVS, antennas | clean | not run | |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | `signoff --only mutants` at the top |
+| coverage, lines and branches | 90% | passed | `signoff --only coverage` at the top |
 
 ## Repository
 
