@@ -77,13 +77,22 @@ set_output_delay {*}$rclk_outside -max 22.0 [get_ports ring_out]
 set_output_delay {*}$rclk_outside -min 0.0 [get_ports ring_out]
 
 # scan
-# The chains carry no functional data, so the scan ports get the hclk partition
-# budget of 60% outside only to give them a clock and a bound.
+# The chains carry no functional data, so the scan ports get the partition budget of 60%
+# outside only to give them a clock and a bound. Chain 2s + 1 runs through the tclk chain
+# of slice s and chain 2s through its hclk chain, so each port takes its chain's clock.
 set_input_delay {*}$hclk_outside 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$hclk_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[*]}]
+set hclk_scan_inputs [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6]}]
+set hclk_scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6]}]
+set_input_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $hclk_scan_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $hclk_scan_inputs
+set_output_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $hclk_scan_outputs
+set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_outputs
+set tclk_scan_inputs [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7]}]
+set tclk_scan_outputs [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7]}]
+set_input_delay {*}$tclk_outside -max [expr {0.6 * $tclk_period}] $tclk_scan_inputs
+set_input_delay {*}$tclk_outside -min 0.0 $tclk_scan_inputs
+set_output_delay {*}$tclk_outside -max [expr {0.6 * $tclk_period}] $tclk_scan_outputs
+set_output_delay {*}$tclk_outside -min 0.0 $tclk_scan_outputs
 
 # markers
 # Markers are asynchronous and enter through two-flop synchronizers, so their paths are

@@ -12,6 +12,7 @@ slice-two-columns      tcspc_slice  place  +0.47      0      -0.075    n/a    n/
 slice-one-column       tcspc_slice  grt    +0.740     0      +0.026    0      n/a   212,223      slice_one_column.rst
 top-first-placement    tcspc_top    place  -0.615     n/a    n/a       n/a    n/a   442,800      top_first_placement.rst
 slice-routed           tcspc_slice  final  +0.628     0      +0.007    0      0     212,278      slice_routed_signoff.rst
+top-global-route       tcspc_top    grt    0          0      +0.056    0      n/a   483,859      top_global_route.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The DRC count is the router's and the kit deck's. Hold at placement is from

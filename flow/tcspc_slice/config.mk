@@ -72,6 +72,10 @@ export POST_PDN_TCL = $(COMMON_FLOW_DIR)/check_grid.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# Repair keeps 20% below the slew and capacitance limits, because the routed wires from the
+# strip to the SRAM pins in the channels load their drivers more than the estimates did.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_CLOCKS = hclk tclk
@@ -87,7 +91,9 @@ export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Hold at the SRAM address pins lost up to 55 ps from global to detailed routing, and with a
+# margin of 0.03 ns the routed slice kept 7 ps of it at sign-off.
+export HOLD_SLACK_MARGIN = 0.10
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

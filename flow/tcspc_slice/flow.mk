@@ -1,7 +1,9 @@
 SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SLICE_WORK = $(SLICE_ROOT)/build/tcspc_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/tcspc_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/ihp-sg13g2/tcspc_slice/base
 SLICE_STAMPS = $(SLICE_WORK)/stamps
+SLICE_VIEWS = $(SLICE_ROOT)/build/views/tcspc_slice
 SLICE_FLOW = $(SLICE_ROOT)/flow/tcspc_slice
 SLICE_COMMON = $(SLICE_ROOT)/flow/common
 SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -21,14 +23,24 @@ SLICE_PLACE_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/scan_stitch.tcl $(SLI
 SLICE_CTS_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/pre_cts.tcl $(SLICE_FLOW)/post_cts.tcl $(SLICE_COMMON)/post_cts.tcl \
 	$(SLICE_FLOW)/report_stage.tcl
 SLICE_GRT_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl $(SLICE_FLOW)/report_stage.tcl
+SLICE_ROUTE_INPUTS = $(SLICE_FLOW)/config.mk
+SLICE_FILL_INPUTS = $(SLICE_FLOW)/config.mk
+SLICE_FINAL_INPUTS = $(SLICE_FLOW)/config.mk
+SLICE_VIEWS_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/write_views.tcl $(SLICE_FLOW)/report_corner.tcl \
+	$(SLICE_ROOT)/constraints/tcspc_slice.sdc $(SLICE_ROOT)/constraints/tcspc_slice_shift.sdc
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-always
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-fill slice-final slice-views \
+	slice-scan slice-picture slice-always
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_2_route.odb
+slice-fill: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
+slice-views: $(SLICE_VIEWS)/tcspc_slice.lef
 slice-always:
 
 # A stamp is rewritten only when the content of its inputs changed, so a stage runs again
@@ -49,6 +61,18 @@ $(SLICE_STAMPS)/cts: $(SLICE_RESULTS)/3_place.odb slice-always
 $(SLICE_STAMPS)/grt: $(SLICE_RESULTS)/4_cts.odb slice-always
 	$(SLICE_STAMP) $@ $(SLICE_GRT_INPUTS) $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc
 
+$(SLICE_STAMPS)/route: $(SLICE_RESULTS)/5_1_grt.odb slice-always
+	$(SLICE_STAMP) $@ $(SLICE_ROUTE_INPUTS) $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc
+
+$(SLICE_STAMPS)/fill: $(SLICE_RESULTS)/5_2_route.odb slice-always
+	$(SLICE_STAMP) $@ $(SLICE_FILL_INPUTS) $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_1_grt.sdc
+
+$(SLICE_STAMPS)/final: $(SLICE_RESULTS)/5_route.odb slice-always
+	$(SLICE_STAMP) $@ $(SLICE_FINAL_INPUTS) $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc
+
+$(SLICE_STAMPS)/views: $(SLICE_RESULTS)/6_final.gds slice-always
+	$(SLICE_STAMP) $@ $(SLICE_VIEWS_INPUTS) $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
+
 # each stage from the saved database of the one before
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth
 	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -64,3 +88,33 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/grt
 	$(SLICE_ORFS) do-grt
+
+$(SLICE_RESULTS)/5_2_route.odb: $(SLICE_STAMPS)/route
+	$(SLICE_ORFS) do-5_2_route
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/fill
+	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_STAMPS)/final
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
+
+# hand-off views, each corner's timing model in a session of its own
+$(SLICE_VIEWS)/tcspc_slice.lef: $(SLICE_STAMPS)/views
+	for corner in slow typ fast; do \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/report_corner.tcl RUN_LOG_NAME_STEM=7_corner_$$corner \
+			VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	done
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/tcspc_slice.gds
+	cp $(SLICE_ROOT)/constraints/tcspc_slice.sdc $(SLICE_ROOT)/constraints/tcspc_slice_shift.sdc $(SLICE_VIEWS)/
+
+# scan flush through both chains of the final netlist, with the lengths that stitching reported
+slice-scan: $(SLICE_VIEWS)/tcspc_slice.lef
+	cd $(SLICE_ROOT) && scripts/scan_flush.sh $(SLICE_VIEWS)/tcspc_slice.v \
+		$$(awk '$$1 == "chain" { printf "%s ", $$4 }' $(SLICE_REPORTS)/scan_chains.txt) $(SLICE_WORK)/scan_flush
+
+slice-picture: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(SLICE_ROOT)/build/pictures
+	openroad -python -no_init -exit $(SLICE_ROOT)/scripts/layout_picture.py $(SLICE_RESULTS)/6_final.odb \
+		$(SLICE_ROOT)/build/pictures/tcspc_slice.png

@@ -45,14 +45,17 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_s
 export PLATFORM_TCL = $(COMMON_FLOW_DIR)/session.tcl
 
 # floorplan
-# The die is the slice row over a strip for the top's logic, whose height is set by the
-# monitor keep-out in its south-east corner and not by utilization.
+# The die is the slice row over a strip for the top's logic. The strip's height is set by
+# its horizontal routing, not by utilization or the monitor keep-out: about 1,100 nets cross
+# the middle of the die between the slices' south edges, the queues and the register file,
+# and Metal3 and Metal5 give about 3.6 tracks per micron of height after the router's
+# reserve. At 264.6 um global routing overflowed, and 378 um leaves a quarter in hand.
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE_LEF))
 SLICE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(SLICE_LEF))
 # Five rows above the slices hold the buffers of the TDC ports between pin and slice,
 # under a pair of TopMetal2 straps that feeds them.
 export SLICE_CHANNEL = 20.16
-STRIP_HEIGHT = 264.60
+STRIP_HEIGHT = 378.00
 export TDC_BAND_HEIGHT = 18.90
 export KEEPOUT_SIZE = 250.00
 CORE_MARGIN_X = 10.08
@@ -74,7 +77,9 @@ export POST_PDN_TCL = $(COMMON_FLOW_DIR)/check_grid.tcl
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_regions.tcl
-export PLACE_DENSITY = 0.60
+# Cells spread over the whole strip near its utilization. At 0.60 they crowded the middle,
+# where the nets crossing towards the slices then overflowed the horizontal layers.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/reset_tree.tcl
@@ -85,6 +90,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 

@@ -24,11 +24,11 @@ TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/session.tcl $(TOP_COM
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)/check_grid.tcl $(TOP_VIEWS)
 TOP_PLACE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/release_regions.tcl $(TOP_FLOW)/reset_tree.tcl \
 	$(TOP_FLOW)/check_place.tcl $(TOP_COMMON)/check_place.tcl $(TOP_COMMON)/check_grid.tcl $(TOP_VIEWS)
-TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_COMMON)/post_cts.tcl \
+TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_COMMON)/post_cts.tcl \
 	$(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS)
-TOP_GRT_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS)
+TOP_GRT_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-floorplan-check top-early top-always
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-floorplan-check top-early top-picture top-always
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -80,3 +80,7 @@ top-floorplan-check: $(TOP_RESULTS)/3_place.odb
 
 top-early: $(TOP_RESULTS)/3_place.odb
 	cd $(TOP_ROOT) && signoff run signoff/tcspc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY_OUT) -j $(TOP_SIGNOFF_CORES)
+
+top-picture: $(TOP_RESULTS)/5_1_grt.odb
+	mkdir -p $(TOP_ROOT)/build/pictures
+	cd $(TOP_ROOT) && openroad -python -no_init -exit scripts/layout_picture.py $(TOP_RESULTS)/5_1_grt.odb build/pictures/tcspc_top.png

@@ -1,2 +1,280 @@
+# Each of hclk and tclk gets a trunk from its west pin to the middle of the strip, where it
+# splits into the feed of the top's register tree and a balanced tree to the four slices'
+# clock pins at the centres of their south edges. Both clocks are built alike, so that the
+# slices see them together.
+source [file join [file dirname [info script]] slice_insertion.tcl]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set repeater [[ord::get_db] findMaster sg13g2_buf_8]
+set delay_cell [[ord::get_db] findMaster sg13g2_buf_2]
+set step [expr {round(300 * $micron)}]
+
+proc clock_buffer {block master x y name input} {
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    return $output
+}
+
+# repeaters evenly along a run, first horizontal and then vertical, the last one at its end
+proc clock_run {block master net from to step name} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set across [expr {abs($x1 - $x0)}]
+    set length [expr {$across + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set distance [expr {$length * $index / $count}]
+        if {$distance <= $across} {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $distance}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+        }
+        set net [clock_buffer $block $master $x $y "${name}_$index" $net]
+    }
+    return $net
+}
+
+proc clock_delay {block master iterm name} {
+    set box [$iterm getBBox]
+    set input [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [clock_buffer $block $master [$box xCenter] [$box yCenter] $name $input]
+}
+
+# mean arrival of a clock's rising edge at pins, early and late averaged, in ns
+proc clock_mean {pins clock corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set times {}
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> found_corner found_clock]
+                    && $found_corner eq $corner && $found_clock eq $clock} {
+                    lappend times [$path arrival]
+                }
+            }
+            $paths finish
+        }
+        if {[llength $times]} {
+            set total [expr {$total + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no $clock arrival at the $corner corner"
+    }
+    return [expr {1e9 * $total / $count}]
+}
+
+# slice clock pins taken off before the tree
+set property [odb::dbStringProperty_find $block slice_clock_pins]
+if {$property eq "NULL"} {
+    utl::error FLW 976 "no slice clock pins were taken off before the tree"
+}
+set slice_pins [dict create]
+foreach entry [$property getValue] {
+    lassign $entry name pin
+    dict lappend slice_pins $pin [[$block findInst $name] findITerm $pin]
+}
+odb::dbProperty_destroy $property
+
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach clock {hclk tclk} {
+    # The buffers that lead from the pin straight to the register tree go, since the trunk
+    # takes their place.
+    set port [$block findBTerm $clock]
+    set port_net [$port getNet]
+    set net $port_net
+    set chain {}
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            break
+        }
+        lappend chain [[lindex $loads 0] getInst]
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    set root_x 0
+    set root_y 0
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        set root_x [expr {$root_x + [$box xCenter] / [llength $loads]}]
+        set root_y [expr {$root_y + [$box yCenter] / [llength $loads]}]
+        $iterm disconnect
+    }
+    foreach buffer $chain {
+        set output [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+
+    # trunk at the pin's height to the middle of the die
+    set box [$port getBBox]
+    set y [$box yCenter]
+    set trunk [clock_run $block $repeater $port_net [list [$box xCenter] $y] [list $centre_x $y] $step ${clock}_trunk]
+
+    # the top's registers, fed from the split
+    set feed [clock_run $block $repeater $trunk [list $centre_x $y] [list $root_x $root_y] $step ${clock}_registers]
+    foreach iterm $loads {
+        $iterm connect $feed
+    }
+
+    # slices: two equal branches from the split, between slices 0 and 1 and between slices
+    # 2 and 3, and a leaf under each pin
+    set pins [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $slice_pins $clock]]
+    set slice_root [clock_buffer $block $repeater $centre_x $y ${clock}_slices $trunk]
+    set branch_y [expr {[[[lindex $pins 0] getBBox] yMin] - round(10 * $micron)}]
+    foreach {side first second} {west 0 1 east 2 3} {
+        set branch_x [expr {([[[lindex $pins $first] getBBox] xCenter] + [[[lindex $pins $second] getBBox] xCenter]) / 2}]
+        set branch [clock_run $block $repeater $slice_root [list $centre_x $y] [list $branch_x $branch_y] $step ${clock}_$side]
+        foreach index [list $first $second] {
+            set pin [lindex $pins $index]
+            set leaf [clock_run $block $repeater $branch [list $branch_x $branch_y] [list [[$pin getBBox] xCenter] $branch_y] $step \
+                ${clock}_slice$index]
+            $pin connect $leaf
+        }
+    }
+    utl::info FLW 977 "$clock: trunk to the middle, [llength $loads] register tree roots and four slice pins from the split"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+set corner slow
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend register_pins $pin
+    }
+}
+
+# The clock gate, if any, above a register's clock pin
+proc clock_gate_of {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        return [$driver getInst]
+    }
+    return ""
+}
+
+# The tree builder balances the register file's gated branches coarsely, and some came out
+# 0.7 ns ahead of the ungated registers. Each gate whose registers are early gets delay
+# buffers at its clock input, in three passes at most.
+set gate_pins [dict create]
+set free_pins {}
+foreach pin $register_pins {
+    set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} {
+        lappend free_pins $pin
+    } else {
+        dict lappend gate_pins [$gate getName] $pin
+    }
+}
+set free_mean [clock_mean $free_pins hclk $corner]
+set gate_history [dict create]
+set gate_delays 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    dict for {name pins} $gate_pins {
+        if {[catch {clock_mean $pins hclk $corner} mean]} {
+            continue
+        }
+        set behind [expr {$free_mean - $mean}]
+        set step_ns 0.1
+        if {[dict exists $gate_history $name]} {
+            lassign [dict get $gate_history $name] last count
+            set step_ns [expr {max(0.02, ($last - $behind) / $count)}]
+        }
+        if {$behind < 0.15} {
+            continue
+        }
+        set count [expr {max(1, int($behind / $step_ns))}]
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        for {set index 0} {$index < $count} {incr index} {
+            clock_delay $block $delay_cell $clock_pin clock_gate_delay[incr gate_delays]
+        }
+        dict set gate_history $name [list $behind $count]
+        incr changed
+    }
+    if {!$changed} {
+        break
+    }
+    estimate_parasitics -placement
+}
+utl::info FLW 982 "[dict size $gate_pins] clock gates, $gate_delays delay buffers on [dict size $gate_history] of them"
+
+# The slice pins of both clocks are delayed alike to the latest that either clock's
+# registers need, and each clock's registers are then delayed to the slices' registers.
+set tolerance 0.05
+set slice_clock_pins [dict create]
+set insertion [dict create]
+set target 0
+foreach clock {hclk tclk} {
+    dict set slice_clock_pins $clock [get_pins -of_objects [get_cells -filter "ref_name == $::env(SLICE_MASTER)" *] -filter "name == $clock"]
+    dict set insertion $clock [slice_insertion $corner $clock]
+    set registers [clock_mean $register_pins $clock $corner]
+    set pins [clock_mean [dict get $slice_clock_pins $clock] $clock $corner]
+    set target [expr {max($target, $registers - [dict get $insertion $clock], $pins)}]
+    utl::info FLW 978 [format "%s before balancing: registers %.3f ns, slice pins %.3f ns, slice registers %.3f ns" \
+        $clock $registers $pins [expr {$pins + [dict get $insertion $clock]}]]
+}
+# The first delay buffer of a side measures the step, and the rest of the gap is then
+# filled at once and checked again.
+foreach clock {hclk tclk} {
+    foreach {side reference} [list slices $target registers {}] {
+        set added 0
+        set step_ns 0
+        set last {}
+        while {1} {
+            set pins [clock_mean [dict get $slice_clock_pins $clock] $clock $corner]
+            if {$side eq "slices"} {
+                set behind [expr {$reference - $pins}]
+            } else {
+                set behind [expr {$pins + [dict get $insertion $clock] - [clock_mean $register_pins $clock $corner]}]
+            }
+            if {$last ne ""} {
+                set step_ns [expr {($last - $behind) / $count}]
+            }
+            if {$behind < $tolerance} {
+                break
+            }
+            set count [expr {$step_ns > 0.01 ? max(1, int($behind / $step_ns)) : 1}]
+            if {$added + $count > 40} {
+                utl::error FLW 979 "$clock $side still [format %.3f $behind] ns early after $added delay buffers"
+            }
+            set head [[$block findInst [expr {$side eq "slices" ? "${clock}_slices" : "${clock}_registers_1"}]] findITerm A]
+            for {set index 0} {$index < $count} {incr index} {
+                clock_delay $block $delay_cell $head ${clock}_${side}_delay[incr added]
+            }
+            set last $behind
+            estimate_parasitics -placement
+        }
+        utl::info FLW 980 "$clock $side: $added delay buffers"
+    }
+}
+foreach clock {hclk tclk} {
+    set pins [clock_mean [dict get $slice_clock_pins $clock] $clock $corner]
+    utl::info FLW 981 [format "%s balanced: registers %.3f ns, slice pins %.3f ns, slice registers %.3f ns" $clock \
+        [clock_mean $register_pins $clock $corner] $pins [expr {$pins + [dict get $insertion $clock]}]]
+}
+detailed_placement
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]

@@ -1,9 +1,8 @@
-# The released resets reach every register of their domain across the whole strip and the
-# four slices within one period. Left to repair_design, hrst_n became a chain of ten small
-# buffers and missed recovery by 0.52 ns, so each reset net with many register loads gets a
-# tree here, before repair_design: sinks are split in halves along their longer spread
-# down to groups of eight, the fanout limit of this kit, with a buffer at each centroid,
-# level by level up to a single root.
+# The released resets reach registers along the whole strip and in all four slices within
+# one period. The buffers that placement strings on them fail recovery, so each reset net
+# with many register loads gets a tree before repair_design: its sinks are halved along
+# their longer spread down to groups of eight, the fanout limit of this kit, with a buffer
+# at each centroid, level by level up to a single root.
 set block [ord::get_db_block]
 set reset_sink_minimum 64
 set group_size 8
@@ -23,42 +22,70 @@ proc reset_tree_groups {nodes size} {
         [reset_tree_groups [lrange $sorted $half end] $size]]
 }
 
-# reset nets by their register loads
+# Reset nets by their register loads, traced through the buffers that timing-driven global
+# placement put in. Those buffers go, and their sinks return to the net.
 set reset_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set sinks {}
+    set buffers {}
     set count 0
-    foreach iterm [$net getITerms] {
-        incr count [expr {[[$iterm getMTerm] getName] eq "RESET_B"}]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm X] getNet]
+                continue
+            }
+            lappend sinks $iterm
+            incr count [expr {[[$iterm getMTerm] getName] eq "RESET_B"}]
+        }
     }
     if {$count > $reset_sink_minimum} {
-        lappend reset_nets $net
+        lappend reset_nets [list $net $sinks $buffers]
     }
 }
 if {![llength $reset_nets]} {
     utl::error FLW 971 "no reset net with more than $reset_sink_minimum register loads"
 }
 
-foreach net $reset_nets {
+set index 0
+foreach entry $reset_nets {
+    lassign $entry net sinks removed
     set name [$net getName]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach buffer $removed {
+        set output [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
 
     # sinks as {x y iterm}
     set nodes {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
+    foreach iterm $sinks {
         set box [$iterm getBBox]
         lappend nodes [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
-    set sinks [llength $nodes]
 
     # one level of buffers a pass, each on a new net that takes over its group's pins
     set level 0
     set buffers 0
-    set index [lsearch $reset_nets $net]
+    incr index
     while {[llength $nodes] > 1} {
         set master [[ord::get_db] findMaster [lindex $level_masters [expr {min($level, [llength $level_masters] - 1)}]]]
         set parents {}
@@ -81,6 +108,6 @@ foreach net $reset_nets {
         incr level
     }
     [lindex $nodes 0 2] connect $net
-    utl::info FLW 973 "reset net $name: $sinks sinks under $buffers buffers in $level levels"
+    utl::info FLW 973 "reset net $name: [llength $sinks] sinks, [llength $removed] placement buffers replaced by $buffers in $level levels"
 }
 global_connect

@@ -1,0 +1,35 @@
+Project checks seen to fail
+===========================
+
+Each check that the project writes was run once on a bad input, and failed.
+The bad inputs were temporary copies and are not kept, except where a case
+file is named.
+
+========================================  =================================================  ===================================================
+check                                     bad input                                          what it printed
+========================================  =================================================  ===================================================
+``scripts/check_floorplan.py``            ``tests/cases/check_floorplan_layers.mk`` (flow    ``FAIL routing layers: flow routes Metal2 to
+                                          routes to TopMetal1)                               TopMetal1``, exit 1
+``scripts/check_floorplan.py``            the database before macro placement                ``FAIL macros``, ``FAIL sram supplies``
+``scripts/check_floorplan.py``            ``2_floorplan.odb``, chains not yet stitched       ``FAIL scan chains: ... 1116 scan flops in no chain``
+``scripts/check_floorplan.py``            a missing database                                 ``FAIL input``, exit 1
+``scripts/check_floorplan_top.py``        a cell moved into the keep-out, ``u_slice1``       three checks failed, exit 1; a missing file, exit 1
+                                          mirrored, ``tdc_valid[3]`` moved to the south
+flow, constraint check at floorplan       a misspelt port in either SDC of the slice         the floorplan stage stopped (FLW-0901)
+flow, grid check                          the Metal4 to Metal5 connection removed            stopped on PSM-0069
+flow, supply-pin check                    a clock gate left off ``global_connect``           stopped (FLW-0911); found during development
+``scripts/run_unit_tests.sh``             the ring master bench built under Verilator,       ``FAIL ring_master_tb``, ``4 passed, 2 failed``,
+                                          where its gated registers are never reset          exit 1
+unit benches                              7 broken page units, 6 broken ring masters,        every broken copy failed its bench
+                                          7 broken reset blocks, 18 broken allocator, FIFO
+                                          and top copies
+``tb/unit/latency_tb.sv``                 ``+limit_cycles=10``                               64 errors, exit 1
+top-level bench                           a TDC model one dither code late, and six wrong    BENCH FAIL in the affected runs
+                                          expectations of its own (correction limit,
+                                          clamp, reset value, drop count, drop bound,
+                                          STATUS mask)
+``formal/run_models.sh``                  a P6 forward removed, a drain one cycle early and  a counterexample from rumur for each, exit 1
+                                          nine more planted faults
+model tests                               13 planted faults in copies of the model           12 caught; the drain's bank-map copy is not
+                                                                                             modelled and is left to the bench
+========================================  =================================================  ===================================================
