@@ -445,8 +445,8 @@ SRAM                             402.61 x 219.77     kit macro
 page-unit channel                60                  page unit logic and SRAM pin access
 slice                            740.16 x 1,024.38   SRAM column, and 52% for the cell area
 channel between slices           20.16               the 40 um allowed, less what routing needs
-strip                            268                 keep-out with its clearance
-die                              3,041 x 1,315       slice row, channels, strip and margins
+strip                            378                 horizontal routing across the middle
+die                              3,041 x 1,429       slice row, channels, strip and margins
 ===============================  ==================  ===========================================
 
 The first synthesis gave 14,158 cells for the slice, of which 1,116 are
@@ -460,16 +460,22 @@ arrangement of the macros, so the four SRAMs are stacked in one column. Its
 height of four SRAMs, two 60 um channels and the halos sets the slice at
 1,024 um, and 52% then sets its width at 740 um.
 
-The die is four slices and three channels wide plus its margins, 3,041 um, and
-the slices and the strip make it 1,315 um tall, a ratio of 2.31:1. The ratio
-stays below 2.5:1 because the column sets the height and the utilization sets
-the width. A slice at 49% would give about 2.46:1, which the utilization target
-does not allow, so the ratio is listed as a miss in ``signoff/pending``.
+The die is four slices and three channels wide plus its margins, 3,041 um.
+The strip was first 268 um, set by the keep-out and its clearance, and global
+routing then overflowed: about 1,100 nets cross the middle of the strip
+between the slices' south edges, the queues and the register file, and Metal3
+and Metal5 give about 3.6 horizontal tracks per micron of height after the
+router's reserve. At 378 um the strip routes with a quarter in hand, and the
+die is 1,429 um tall, a ratio of 2.13:1. The ratio stays below 2.5:1 because
+the SRAM column sets the slice height, the utilization sets the slice width
+and the routing sets the strip. It is listed as a miss in ``signoff/pending``.
 
 The top's logic synthesized to 22,519 cells at ``QUEUE_DEPTH`` 4 in the flow
-(17,246 in a plain Yosys count, 15,252 at depth 2). Placed with its buffers it
-takes 0.44 mm2 of the 0.86 mm2 of strip left by the keep-out, 51.5%, so the
-plan's expected miss of the top's utilization does not occur.
+(17,246 in a plain Yosys count, 15,252 at depth 2). With its buffers, clock
+tree and antenna diodes it takes 0.48 mm2 after global routing. The strip of
+378 um leaves 1.20 mm2 beside the keep-out, so the top runs at 40.3%, a miss
+listed in ``signoff/pending`` as the plan expected, although for the routing
+and not for the keep-out alone.
 
 Utilization is measured as standard-cell area over core area less macros,
 slices and keep-out. It is held at 52% at both levels.

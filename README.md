@@ -10,19 +10,22 @@ stream. The design has two levels, four hardened slices (`tcspc_slice`, eight
 front ends and a bank of four 512x16 two-port SRAMs each) under the top
 (`tcspc_top`, queues, crossbar, page swap, drain, readout and register ring).
 
-![tcspc_slice routed](runs/tcspc_slice_final.png)
+![tcspc_top after global routing](runs/tcspc_top_grt.png)
 
-The routed slice: the four SRAMs in one column on the west edge with their
-page units in the two channels, the eight front ends and the rest of the
-logic east of it (colours by module). Run `slice-routed` in `runs/`.
+The top after global routing: the four slices in a row along the north edge,
+the top's logic in the strip below them (colours by module, queues and
+allocators in the middle), and the keep-out for the process and temperature
+monitor in the south-east corner. Run `top-global-route` in `runs/`; the
+routed slice alone is `runs/tcspc_slice_final.png`.
 
 **Status: not signed off.** The slice is routed to GDS, and its first full
 `signoff` run passes timing in both modes at every corner, DRC, LVS,
 antennas, IR drop, clocks, coverage and mutants; gatesim, equivalence,
 crossings, structure, electrical and record failed on causes that are listed
 in `signoff/pending` with their fixes, which have not been rerun. The top is
-placed and taken through its clock tree on estimated slice views, and is not
-routed.
+through its clock tree and global routing on the routed slice's views, with
+setup and hold met there; its scan chains are not stitched, it is not routed
+in detail, and it has had no full `signoff` run.
 
 ## Targets and measured results
 
@@ -46,12 +49,15 @@ The RTL and bench behind these figures are those of commit 30323c1; the layout f
 | slice static IR drop | 2.0% at most | 0.18% | slice-routed (signoff) |
 | slice DRC, LVS, antennas | clean | clean | slice-routed (signoff) |
 | slice utilization | 52% | 51.9% | slice-one-column (placement) |
-| top utilization | 52% | 51.5% (estimate, stand-in slice view) | top placement, first round |
-| top setup, slow corner (ns) | 0 at least | -0.615 before repair (estimate) | top placement, first round |
-| channels between slices (um) | 40 at most | 20.16 | top placement, first round |
-| die aspect ratio | about 2.5:1 | 2.31:1 (3041 x 1315 um) | top placement, first round |
-| top insertion from clock ports (ns) | 5.1 at most | not built | |
-| top hold buffers | 10% at most | not built | |
+| top utilization | 52% | 40.3% (listed miss) | top-global-route |
+| top setup, slow corner (ns) | 0 at least | 0 (met, global route) | top-global-route |
+| top hold, fast corner (ns) | 0 at least | +0.056 (global route) | top-global-route |
+| top clock skew, hclk (ns) | 0.6 at most | 0.406 (global route) | top-global-route |
+| channels between slices (um) | 40 at most | 20.16 | top-global-route |
+| die aspect ratio | about 2.5:1 | 2.13:1, 3041 x 1429 um (listed miss) | top-global-route |
+| top insertion from clock ports (ns) | 5.1 at most | 3.32 at the top's flops, slices' registers 3.06 | top-global-route |
+| hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.190 | top-global-route |
+| top hold buffers | 10% at most | 0.00% (1 buffer, global route) | top-global-route |
 | top static IR drop | 1.0% at most | not run | |
 | top DRC, LVS, antennas | clean | not run | |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | `signoff --only mutants` at the top |
@@ -92,7 +98,9 @@ slice flow through placement with its floorplan check and `signoff run
 | target | does |
 |---|---|
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt` | slice flow stages, each from the saved database of the one before |
-| `make top-synth`, `top-floorplan`, `top-place` | top flow stages |
+| `make slice-route`, `slice-fill`, `slice-final`, `slice-views`, `slice-scan`, `slice-picture` | slice routing, GDS, hand-off views, scan flush, picture |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt` | top flow stages |
+| `make top-floorplan-check`, `top-early`, `top-picture` | the top's floorplan check, early sign-off run and picture |
 | `make function` | `signoff` function checks at both levels |
 | `make unit` | unit benches |
 | `make model` | Murphi models (outside CI) |
