@@ -15,5 +15,7 @@ slice-routed           tcspc_slice  final  +0.628     0      +0.007    0      0 
 top-global-route       tcspc_top    grt    0          0      +0.056    0      n/a   483,859      top_global_route.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
-The DRC count is the router's and the kit deck's. Hold at placement is from
+The bench and mutation runs are recorded in ``bench_mutants.rst``, and the
+project's checks that were seen to fail on a bad input in
+``checks_seen_to_fail.rst``. The DRC count is the router's and the kit deck's. Hold at placement is from
 ideal clocks and is only indicative.
