@@ -8,7 +8,7 @@ include flow/tcspc_top/flow.mk
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci unit pytest model lint function early-slice early-top floorplan-check signoff \
+.PHONY: ci unit pytest model function early-slice floorplan-check signoff views \
 	slice-views-placed top-synth-placed
 
 # continuous integration, as run by .ci/run
@@ -48,3 +48,13 @@ slice-views-placed: slice-place
 
 top-synth-placed: slice-views-placed
 	$(MAKE) top-synth SLICE_VIEW_DIR=$(abspath $(PLACED_VIEWS)) TOP_WORK=$(abspath build/tcspc_top_ci)
+
+# hand-off views; the top's are written once it is routed
+views: slice-views
+
+# every level from a clean checkout, then the sign-off command and the project's own checks;
+# the top stops at global routing for now, so its sign-off run fails on the missing layout
+signoff: slice-views slice-scan top-grt
+	signoff run signoff/tcspc_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/tcspc_slice
+	scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb flow/tcspc_slice/config.mk
+	signoff run signoff/tcspc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/tcspc_top
