@@ -13,6 +13,7 @@ slice-one-column       tcspc_slice  grt    +0.740     0      +0.026    0      n/
 top-first-placement    tcspc_top    place  -0.615     n/a    n/a       n/a    n/a   442,800      top_first_placement.rst
 slice-routed           tcspc_slice  final  +0.628     0      +0.007    0      0     212,278      slice_routed_signoff.rst
 top-global-route       tcspc_top    grt    0          0      +0.056    0      n/a   483,859      top_global_route.rst
+slice-second-signoff   tcspc_slice  final  +0.743     0      +0.076    0      0     215,260      slice_second_signoff.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the

@@ -18,11 +18,12 @@ allocators in the middle), and the keep-out for the process and temperature
 monitor in the south-east corner. Run `top-global-route` in `runs/`; the
 routed slice alone is `runs/tcspc_slice_final.png`.
 
-**Status: not signed off.** The slice is routed to GDS, and its first full
-`signoff` run passes timing in both modes at every corner, DRC, LVS,
-antennas, IR drop, clocks, coverage and mutants; gatesim, equivalence,
-crossings, structure, electrical and record failed on causes that are listed
-in `signoff/pending` with their fixes, which have not been rerun. The top is
+**Status: not signed off.** The slice is routed to GDS. Its second full
+`signoff` run passes every check but two: timing in both modes at every
+corner, DRC, LVS, antennas, IR drop, clocks, electrical limits, equivalence
+with the netlist and the RTL, crossings, coverage and mutants. Gate-level
+simulation failed on a bench fault that has been fixed since, and the record
+check waits for a clean run; both stand in `signoff/pending`. The top is
 through its clock tree and global routing on the routed slice's views, with
 setup and hold met there; its scan chains are not stitched, it is not routed
 in detail, and it has had no full `signoff` run.
@@ -40,14 +41,14 @@ The RTL and bench behind these figures are those of commit 30323c1; the layout f
 | events per cycle aimed at one bank | 0.99 at least | 1.0 | bench, test=one_bank |
 | page drain with `ro_ready` high (oclk cycles) | 2048 at most | 2048 | bench, test=drain |
 | latency, TDC port to SRAM write (hclk cycles) | 14 at most | 11 | `tb/unit/latency_tb.sv` |
-| slice setup, slow corner, OCV, func / shift (ns) | 0 at least | +0.628 / +12.276 | slice-routed (signoff) |
-| slice hold, slow / typical / fast (ns) | 0 at least | +0.183 / +0.073 / +0.007 | slice-routed (signoff) |
-| slice clock skew (ns) | 0.6 at most | 0.381 | slice-routed (signoff) |
-| slice insertion, mean at slow (ns) | 2.7 at most | 1.265 | slice-routed (signoff) |
+| slice setup, slow corner, OCV, func / shift (ns) | 0 at least | +0.743 / +12.196 | slice-second-signoff |
+| slice hold, slow / typical / fast (ns) | 0 at least | +0.297 / +0.164 / +0.076 | slice-second-signoff |
+| slice clock skew (ns) | 0.6 at most | 0.196 | slice-second-signoff |
+| slice insertion, mean at slow (ns) | 2.7 at most | 1.189 | slice-second-signoff |
 | hclk against tclk at crossing pairs, slice (ns) | 0.5 at most | 0.156 | slice-one-column (global route) |
 | slice hold buffers (share of cell area) | 8% at most | 1.25% | slice-one-column (global route) |
-| slice static IR drop | 2.0% at most | 0.18% | slice-routed (signoff) |
-| slice DRC, LVS, antennas | clean | clean | slice-routed (signoff) |
+| slice static IR drop | 2.0% at most | 0.15% | slice-second-signoff |
+| slice DRC, LVS, antennas, equivalence, crossings | clean | clean | slice-second-signoff |
 | slice utilization | 52% | 51.9% | slice-one-column (placement) |
 | top utilization | 52% | 40.3% (listed miss) | top-global-route |
 | top setup, slow corner (ns) | 0 at least | 0 (met, global route) | top-global-route |
