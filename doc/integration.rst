@@ -10,7 +10,8 @@ the Interface document, and the design in the Specification.
 Views
 -----
 
-``make views`` writes the views of each level under ``build/views/LEVEL/``,
+``make views`` writes the views of each level under ``build/views/LEVEL/``
+(so far the slice's; the top's follow once it is routed),
 where LEVEL is ``tcspc_slice`` or ``tcspc_top``. They are built from the
 checkout and are not committed.
 
@@ -21,8 +22,8 @@ layout                 ``LEVEL.gds``                    full layout with the SRA
                                                         The top includes the slice layout.
 abstract               ``LEVEL.lef``                    outline, pins, supply straps and obstructions
 timing model           ``LEVEL_CORNER.lib``             one Liberty file for each corner
-                                                        (``slow_1p08V_125C``, ``typ_1p20V_25C``,
-                                                        ``fast_1p32V_m40C``)
+                                                        (CORNER is ``slow``, ``typ`` or ``fast``:
+                                                        1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C)
 netlist                ``LEVEL.v``                      final netlist. The top instantiates
                                                         ``tcspc_slice`` as a module.
 parasitics             ``LEVEL_CORNER.spef``            one SPEF file for each corner. The top file holds
@@ -31,7 +32,9 @@ parasitics             ``LEVEL_CORNER.spef``            one SPEF file for each c
 constraints            ``LEVEL.sdc``,                   functional and scan shift modes
                        ``LEVEL_shift.sdc``
 hold-fix summary       ``LEVEL_hold.rpt``               hold buffers for each corner, by path class
-                                                        (cross-domain, macro, scan)
+                                                        (cross-domain, macro, scan). Not written yet:
+                                                        the split stands in the stage reports and in
+                                                        the run records under ``runs/``
 =====================  ===============================  =================================================
 
 Each Liberty file is written from the routed database in a session with one

@@ -30,5 +30,14 @@ Equivalence with the synthesized netlist and the RTL, structure, crossings and
 the electrical limits now pass. Gate-level simulation still failed on the
 assertion ``start_when_idle`` from random starts: this run used the bench from
 before its power-up reset was moved to 1 ns. A run of gatesim alone on the
-current bench was started afterwards. The record check fails until a clean
+current bench afterwards passed all 20 runs (ten runs on the synthesized and
+ten on the final netlist). The scan flush of the final netlist returned the
+pattern after exactly 539 and 577 shifts (``2 passed, 0 failed``), and failed
+as it should with lengths of 538 and 578. The record check fails until a whole
 run is recorded in ``runs/signoff.csv``.
+
+Hold buffers: 340 cells, 5,552 um2, 2.58% of the standard-cell area (241 at
+input ports, 77 at SRAM inputs, 10 between hclk and tclk, 5 within hclk, 4 at
+output ports, 3 on scan data). The hold margin of 0.10 ns nearly doubled them
+from 189, mostly at the input ports, after 55 ps of hold at the SRAM address
+pins was lost between global and detailed routing.

@@ -22,8 +22,9 @@ routed slice alone is `runs/tcspc_slice_final.png`.
 `signoff` run passes every check but two: timing in both modes at every
 corner, DRC, LVS, antennas, IR drop, clocks, electrical limits, equivalence
 with the netlist and the RTL, crossings, coverage and mutants. Gate-level
-simulation failed on a bench fault that has been fixed since, and the record
-check waits for a clean run; both stand in `signoff/pending`. The top is
+simulation failed there on a bench fault, and passed all 20 runs when run
+alone on the fixed bench. The record check waits for a whole run with
+`--record`, and stands in `signoff/pending`. The top is
 through its clock tree and global routing on the routed slice's views, with
 setup and hold met there; its scan chains are not stitched, it is not routed
 in detail, and it has had no full `signoff` run.
@@ -46,7 +47,7 @@ The RTL and bench behind these figures are those of commit 30323c1; the layout f
 | slice clock skew (ns) | 0.6 at most | 0.196 | slice-second-signoff |
 | slice insertion, mean at slow (ns) | 2.7 at most | 1.189 | slice-second-signoff |
 | hclk against tclk at crossing pairs, slice (ns) | 0.5 at most | 0.156 | slice-one-column (global route) |
-| slice hold buffers (share of cell area) | 8% at most | 1.25% | slice-one-column (global route) |
+| slice hold buffers (share of cell area) | 8% at most | 2.58% | slice-second-signoff |
 | slice static IR drop | 2.0% at most | 0.15% | slice-second-signoff |
 | slice DRC, LVS, antennas, equivalence, crossings | clean | clean | slice-second-signoff |
 | slice utilization | 52% | 51.9% | slice-one-column (placement) |
