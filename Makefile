@@ -8,7 +8,7 @@ include flow/tcspc_top/flow.mk
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci unit pytest model function early-slice floorplan-check signoff views \
+.PHONY: ci unit pytest model function xcheck early-slice floorplan-check signoff views \
 	slice-views-placed top-synth-placed
 
 # continuous integration, as run by .ci/run
@@ -17,6 +17,10 @@ ci:
 
 unit:
 	scripts/run_unit_tests.sh
+
+# four-state simulation from reset, no control output unknown
+xcheck:
+	scripts/xcheck.sh
 
 pytest:
 	python3 -m pytest -q -p no:cacheprovider tests/model

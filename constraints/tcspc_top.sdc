@@ -43,6 +43,22 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # its tree into all four domains is bounded by the 40 ns tester period
     set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
+
+    # A lock-up latch where a chain changes clock feeds only the next register's scan data,
+    # a path that exists in shift alone, where all four clocks run at the 40 ns tester
+    # period. Its bound is that period, and its hold is checked in the shift mode, where the
+    # latch, open while its launching clock is low, gives half a period of margin. The
+    # latches exist from the scan stitching on, and are named by the two clocks.
+    set scan_crossings {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^scan_lockup[0-9]+_[0-9]+_([a-z]+)_([a-z]+)$} [$inst getName] -> launch capture] && $launch ne $capture} {
+            lappend scan_crossings [$inst getName]
+        }
+    }
+    if {[llength $scan_crossings]} {
+        set_max_delay -ignore_clock_latency 40.0 -from [get_cells $scan_crossings]
+        set_false_path -hold -from [get_cells $scan_crossings]
+    }
 }
 
 # port drive and load
@@ -78,21 +94,17 @@ set_output_delay {*}$rclk_outside -min 0.0 [get_ports ring_out]
 
 # scan
 # The chains carry no functional data, so the scan ports get the partition budget of 60%
-# outside only to give them a clock and a bound. Chain 2s + 1 runs through the tclk chain
-# of slice s and chain 2s through its hclk chain, so each port takes its chain's clock.
+# of the period of the chain's clock outside. Chains 1, 3, 5 and 7 enter on a slice's tclk
+# chain; every chain ends on one of the top's hclk registers.
 set_input_delay {*}$hclk_outside 0.0 [get_ports {scan_en test_mode}]
 set hclk_scan_inputs [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6]}]
-set hclk_scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6]}]
 set_input_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $hclk_scan_inputs
 set_input_delay {*}$hclk_outside -min 0.0 $hclk_scan_inputs
-set_output_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] $hclk_scan_outputs
-set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_outputs
 set tclk_scan_inputs [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7]}]
-set tclk_scan_outputs [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7]}]
 set_input_delay {*}$tclk_outside -max [expr {0.6 * $tclk_period}] $tclk_scan_inputs
 set_input_delay {*}$tclk_outside -min 0.0 $tclk_scan_inputs
-set_output_delay {*}$tclk_outside -max [expr {0.6 * $tclk_period}] $tclk_scan_outputs
-set_output_delay {*}$tclk_outside -min 0.0 $tclk_scan_outputs
+set_output_delay {*}$hclk_outside -max [expr {0.6 * $hclk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # markers
 # Markers are asynchronous and enter through two-flop synchronizers, so their paths are

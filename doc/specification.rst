@@ -511,12 +511,30 @@ Test
 
 All flip-flops are scan flip-flops (``sg13g2_sdfrbpq_1``). Clock gates are
 ``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``, with the test
-enable on ``scan_en``, so they pass the clock during shift. A slice has two
-chains and the top has eight, and each top chain passes through one slice chain
-(``scan_in[2n+j]`` to ``u_slice<n>.scan_in[j]``, ``u_slice<n>.scan_out[j]`` to
-``scan_out[2n+j]``). Lock-up latches (``sg13g2_dllrq_1``) separate the domains
-and the levels along a chain. Scan is inserted in the layout, so the slice RTL
-ties ``scan_out`` to 0 and leaves ``scan_in`` unread.
+enable on ``scan_en``, so they pass the clock during shift. Scan is inserted in
+the layout, so the slice RTL ties ``scan_out`` to 0 and leaves ``scan_in``
+unread, and the top RTL wires ``scan_in[2n+j]`` to ``u_slice<n>.scan_in[j]``.
+
+A slice has two chains, chain 0 on ``hclk`` and chain 1 on ``tclk``, each
+stitched by location and with one clock, so it needs no lock-up latch. The top
+has eight chains. Chain ``2n+j`` enters slice ``n`` at its chain ``j``, leaves it
+through a lock-up latch and runs on through a share of the top's registers to
+``scan_out[2n+j]``. Its share is taken by location and sized so that the eight
+chains are about equally long.
+
+=========  ==============================================================
+chain      top registers after the slice chain
+=========  ==============================================================
+0, 2, 4, 6 ``hclk``
+1          ``tclk``, then ``oclk``, then ``hclk``
+3          ``rclk``, then ``hclk``
+5, 7       ``hclk``
+=========  ==============================================================
+
+A lock-up latch (``sg13g2_dllrq_1``, open while its clock is low) stands where
+a chain leaves a slice and where it changes clock, clocked by the launching
+side. Every chain ends on an ``hclk`` register, and none ends a segment on the
+first stage of a synchronizer. The stitching lists each chain with its length.
 
 Verification
 ------------

@@ -36,8 +36,9 @@ signoff_step() {
 
 step model-tests python3 -m pytest -q -p no:cacheprovider tests/model
 step unit-benches scripts/run_unit_tests.sh
+step reset-xcheck scripts/xcheck.sh
 step top-function signoff_step build/ci/top-function.verdict signoff/tcspc_top.toml \
-    --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top_function
+    --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_top_function
 step slice-function signoff_step build/ci/slice-function.verdict signoff/tcspc_slice.toml \
     --only lock,design,bench -j 8 --out build/ci/signoff_slice_function
 step slice-place make slice-place

@@ -5,11 +5,12 @@ Usage: openroad -python -no_init -exit scripts/layout_picture.py DATABASE.odb OU
 """
 import os
 import re
-import struct
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png  # noqa: E402
 
 SIZE_LIMIT = 200 * 1024
 NEIGHBOUR_FANOUT = 16
@@ -32,19 +33,6 @@ def group_of(name):
     """The top-level module instance that a cell belongs to, or None for the top's own cells."""
     match = re.match(r"([^/.]+)[/.]", name.replace("\\", ""))
     return match.group(1) if match else None
-
-
-def write_png(path, width, height, palette, pixels):
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-    rows = b"".join(b"\x00" + bytes(pixels[y * width:(y + 1) * width]) for y in range(height))
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
-        out.write(chunk(b"PLTE", b"".join(bytes(colour) for colour in palette)))
-        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        out.write(chunk(b"IEND", b""))
 
 
 def main():

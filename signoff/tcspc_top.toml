@@ -66,3 +66,19 @@ name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# Scan is stitched after global placement: each chain leaves its slice's chain through a
+# lock-up latch and runs on through the top's registers, so the top's scan outputs are
+# rewired and the chains are flushed by the project's own scan simulation.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched through the top's registers after global placement"
+
+# the lock-up latches where a chain leaves a slice or changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lock-up latches of the scan chains, open while the launching clock is low"
+

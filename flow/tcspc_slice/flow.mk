@@ -26,7 +26,7 @@ SLICE_GRT_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl $(SLIC
 SLICE_ROUTE_INPUTS = $(SLICE_FLOW)/config.mk
 SLICE_FILL_INPUTS = $(SLICE_FLOW)/config.mk
 SLICE_FINAL_INPUTS = $(SLICE_FLOW)/config.mk
-SLICE_VIEWS_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/write_views.tcl $(SLICE_FLOW)/report_corner.tcl \
+SLICE_VIEWS_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_COMMON)/write_views.tcl $(SLICE_FLOW)/report_corner.tcl \
 	$(SLICE_ROOT)/constraints/tcspc_slice.sdc $(SLICE_ROOT)/constraints/tcspc_slice_shift.sdc
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-fill slice-final slice-views \
@@ -101,13 +101,14 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_STAMPS)/final
 # hand-off views, each corner's timing model in a session of its own
 $(SLICE_VIEWS)/tcspc_slice.lef: $(SLICE_STAMPS)/views
 	for corner in slow typ fast; do \
-		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/report_corner.tcl RUN_LOG_NAME_STEM=7_corner_$$corner \
 			VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
 	done
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/tcspc_slice.gds
 	cp $(SLICE_ROOT)/constraints/tcspc_slice.sdc $(SLICE_ROOT)/constraints/tcspc_slice_shift.sdc $(SLICE_VIEWS)/
+	cp $(SLICE_REPORTS)/scan_chains.txt $(SLICE_VIEWS)/tcspc_slice_scan_chains.txt
 
 # scan flush through both chains of the final netlist, with the lengths that stitching reported
 slice-scan: $(SLICE_VIEWS)/tcspc_slice.lef
@@ -118,3 +119,5 @@ slice-picture: $(SLICE_RESULTS)/6_final.gds
 	mkdir -p $(SLICE_ROOT)/build/pictures
 	openroad -python -no_init -exit $(SLICE_ROOT)/scripts/layout_picture.py $(SLICE_RESULTS)/6_final.odb \
 		$(SLICE_ROOT)/build/pictures/tcspc_slice.png
+	openroad -python -no_init -exit $(SLICE_ROOT)/scripts/congestion_picture.py $(SLICE_RESULTS)/5_1_grt.odb \
+		$(SLICE_RESULTS)/route.guide $(SLICE_ROOT)/build/pictures/tcspc_slice_congestion.png

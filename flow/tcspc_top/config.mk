@@ -21,13 +21,17 @@ export SLICE_MASTER = tcspc_slice
 export SLICE_LEF ?= $(SLICE_VIEW_DIR)/tcspc_slice.lef
 export SLICE_SLOW_LIB ?= $(SLICE_VIEW_DIR)/tcspc_slice_slow.lib
 export SLICE_FAST_LIB ?= $(SLICE_VIEW_DIR)/tcspc_slice_fast.lib
+export SLICE_TYP_LIB ?= $(SLICE_VIEW_DIR)/tcspc_slice_typ.lib
+export SLICE_GDS ?= $(SLICE_VIEW_DIR)/tcspc_slice.gds
 $(foreach view,$(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB),$(if $(wildcard $(view)),,$(error no slice view $(view), build the slice's views first)))
 export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_FAST_LIB)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SLICE_TYP_LIB)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
@@ -76,7 +80,10 @@ export POST_PDN_TCL = $(COMMON_FLOW_DIR)/check_grid.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_regions.tcl
+# The region goes and the eight scan chains are stitched through the slices' chains, whose
+# lengths the slice's chain listing gives.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export SLICE_SCAN_CHAINS = $(SLICE_VIEW_DIR)/tcspc_slice_scan_chains.txt
 # Cells spread over the whole strip near its utilization. At 0.60 they crowded the middle,
 # where the nets crossing towards the slices then overflowed the horizontal layers.
 export PLACE_DENSITY = 0.45

@@ -22,19 +22,31 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_ROOT)/designs/tcspc_top.json $(TOP_ROOT)/des
 TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/session.tcl $(TOP_COMMON)/check_constraints.tcl \
 	$(TOP_COMMON)/make_tracks.tcl $(TOP_COMMON)/fastroute.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/macro_place.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)/check_grid.tcl $(TOP_VIEWS)
-TOP_PLACE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/release_regions.tcl $(TOP_FLOW)/reset_tree.tcl \
+TOP_PLACE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/release_regions.tcl \
+	$(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(SLICE_VIEW_DIR)/tcspc_slice_scan_chains.txt $(TOP_FLOW)/reset_tree.tcl \
 	$(TOP_FLOW)/check_place.tcl $(TOP_COMMON)/check_place.tcl $(TOP_COMMON)/check_grid.tcl $(TOP_VIEWS)
 TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_COMMON)/post_cts.tcl \
 	$(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS)
 TOP_GRT_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_VIEWS)
+TOP_ROUTE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_VIEWS)
+TOP_FILL_INPUTS = $(TOP_FLOW)/config.mk
+TOP_FINAL_INPUTS = $(TOP_FLOW)/config.mk $(SLICE_VIEW_DIR)/tcspc_slice.gds $(SLICE_VIEW_DIR)/tcspc_slice_typ.lib
+TOP_VIEWS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/write_views.tcl \
+	$(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc
+TOP_VIEW_DIR = $(TOP_ROOT)/build/views/tcspc_top
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-floorplan-check top-early top-picture top-always
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fill top-final top-views \
+	top-floorplan-check top-early top-picture top-always
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_2_route.odb
+top-fill: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+top-views: $(TOP_VIEW_DIR)/tcspc_top.lef
 top-always:
 
 # A stamp is rewritten only when the content of its inputs changed, so a stage runs again
@@ -55,6 +67,18 @@ $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb top-always
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb top-always
 	$(TOP_STAMP) $@ $(TOP_GRT_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
 
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb top-always
+	$(TOP_STAMP) $@ $(TOP_ROUTE_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
+
+$(TOP_STAMPS)/fill: $(TOP_RESULTS)/5_2_route.odb top-always
+	$(TOP_STAMP) $@ $(TOP_FILL_INPUTS) $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc
+
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb top-always
+	$(TOP_STAMP) $@ $(TOP_FINAL_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+
+$(TOP_STAMPS)/views: $(TOP_RESULTS)/6_final.gds top-always
+	$(TOP_STAMP) $@ $(TOP_VIEWS_INPUTS) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+
 # each stage from the saved database of the one before
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -71,6 +95,24 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_ORFS) do-grt
 
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route
+	$(TOP_ORFS) do-5_2_route
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/fill
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
+
+# hand-off views, each corner's timing model in a session of its own
+$(TOP_VIEW_DIR)/tcspc_top.lef: $(TOP_STAMPS)/views
+	for corner in slow typ fast; do \
+		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEW_DIR) || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEW_DIR)/tcspc_top.gds
+	cp $(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc $(TOP_VIEW_DIR)/
+
 # floorplan targets and the early sign-off run on the placed top
 TOP_EARLY_OUT ?= build/signoff_only/top_early
 TOP_SIGNOFF_CORES ?= 4
@@ -81,6 +123,8 @@ top-floorplan-check: $(TOP_RESULTS)/3_place.odb
 top-early: $(TOP_RESULTS)/3_place.odb
 	cd $(TOP_ROOT) && signoff run signoff/tcspc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY_OUT) -j $(TOP_SIGNOFF_CORES)
 
-top-picture: $(TOP_RESULTS)/5_1_grt.odb
+top-picture: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_ROOT)/build/pictures
-	cd $(TOP_ROOT) && openroad -python -no_init -exit scripts/layout_picture.py $(TOP_RESULTS)/5_1_grt.odb build/pictures/tcspc_top.png
+	cd $(TOP_ROOT) && openroad -python -no_init -exit scripts/layout_picture.py $(TOP_RESULTS)/6_final.odb build/pictures/tcspc_top.png
+	cd $(TOP_ROOT) && openroad -python -no_init -exit scripts/congestion_picture.py $(TOP_RESULTS)/5_1_grt.odb \
+		$(TOP_RESULTS)/route.guide build/pictures/tcspc_top_congestion.png
