@@ -53,12 +53,10 @@ slice-views-placed: slice-place
 top-synth-placed: slice-views-placed
 	$(MAKE) top-synth SLICE_VIEW_DIR=$(abspath $(PLACED_VIEWS)) TOP_WORK=$(abspath build/tcspc_top_ci)
 
-# hand-off views; the top's are written once it is routed
-views: slice-views
+# hand-off views of both levels
+views: slice-views top-views
 
-# every level from a clean checkout, then the sign-off command and the project's own checks;
-# the top stops at global routing for now, so its sign-off run fails on the missing layout
-signoff: slice-views slice-scan top-grt
-	signoff run signoff/tcspc_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/tcspc_slice
-	scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb flow/tcspc_slice/config.mk
-	signoff run signoff/tcspc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/tcspc_top
+# every level from a clean checkout, then the sign-off command at both levels and the
+# project's own checks
+signoff: slice-views top-views
+	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh

@@ -72,3 +72,17 @@ set resets [get_ports {rst_n link_rst_n ring_rst_n}]
 set_input_delay {*}$hclk_outside 0.0 $resets
 set_max_delay -ignore_clock_latency $shift_period -from $resets
 set_false_path -hold -from $resets
+
+# crossings
+# While scan_en is high every register loads its scan data, so the functional crossings
+# capture nothing in this mode. They keep the functional mode's waiver of the hold check,
+# which the oclk and rclk trees, 1.4 and 2.3 ns shorter than hclk's, would otherwise break
+# on paths that never shift. Setup keeps the tester period.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_drain_fifo.u_write_sync.sync_first*/D}]
+set_false_path -hold -from [get_clocks oclk] -to [get_pins {u_drain_fifo.u_release_sync.sync_first*/D}]
+set_false_path -hold -from [get_cells {u_drain_fifo.entry*}] -to [get_clocks oclk]
+set_false_path -hold -from [get_clocks oclk] -to [get_pins {u_clock_reset.u_link_sync.sync_first*/D}]
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_clock_reset.u_hold_sync.sync_first*/D}]
+set_false_path -hold -from [get_cells {u_ring_master.u_node.request*}] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_ring_master.u_node.u_acknowledge_sync.sync_first*/D}]
+set_false_path -hold -from [get_clocks hclk] -to [get_cells {u_ring_master.u_node.transmit_shift*}]

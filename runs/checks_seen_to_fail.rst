@@ -32,4 +32,19 @@ top-level bench                           a TDC model one dither code late, and 
                                           nine more planted faults
 model tests                               13 planted faults in copies of the model           12 caught; the drain's bank-map copy is not
                                                                                              modelled and is left to the bench
+``scripts/xcheck.sh``                     a copy of ``readout.sv`` with the reset of         ``unknown ro_valid at 8.300 ns, while rst_n is
+                                          ``ro_valid`` removed                               held``, ``1 passed, 2 failed``, exit 1
+``scripts/xcheck.sh``                     a copy of ``page_unit.sv`` with the reset of the   ``unknown clear_done at 230.833 ns``, ``0 passed, 3
+                                          clear address removed                              failed``; a missing tool, file, build error or
+                                                                                             time-out, exit 1
+``scripts/clock_report.sh``               the routed slice with ``--skew 0.15``; the placed  ``2 items over their bars``; ``17 items over their
+                                          slice with no tree; a SPEF with half its nets      bars``; ``drives a net without parasitics``, exit 1
+                                          removed                                            each
+``scripts/hold_buffers.sh``               the routed slice with ``--bar 2.0``; another       ``2.58% ... FAIL``; ``340 hold buffers in the
+                                          run's flow logs; a slack replaced by text          database against 1 in the flow logs``; ``unparsed
+                                                                                             line``, exit 1 each
+``scripts/flat_timing.sh``                the slice's SPEF cut to 90% of its nets; a         ``7207 loaded nets without parasitics``; ``1 inputs
+                                          missing SPEF; a top netlist with a syntax error    missing``; ``did not finish``, FAIL each
+``scripts/scan_flush_top.sh``             chain lengths 3 and 5 listed one off; the scan     ``6 passed, 2 failed`` each, exit 1; a missing
+                                          data of one flop each in chains 0 and 2 swapped    netlist, ``0 passed, 8 failed``
 ========================================  =================================================  ===================================================

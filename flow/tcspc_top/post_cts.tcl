@@ -13,7 +13,7 @@ proc clock_buffer {block master x y name input} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output

@@ -95,7 +95,7 @@ foreach entry $reset_nets {
             set buffer [odb::dbInst_create $block $master "reset_tree${index}_${level}_[incr buffers]"]
             $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $buffer setPlacementStatus PLACED
-            set branch [odb::dbNet_create $block "reset_tree${index}_${level}_$buffers"]
+            set branch [odb::dbNet_create $block "reset_tree${index}_${level}_${buffers}_out"]
             [$buffer findITerm X] connect $branch
             foreach node $group {
                 set iterm [lindex $node 2]
