@@ -10,8 +10,7 @@ the Interface document, and the design in the Specification.
 Views
 -----
 
-``make views`` writes the views of each level under ``build/views/LEVEL/``
-(so far the slice's; the top's follow once it is routed),
+``make views`` writes the views of each level under ``build/views/LEVEL/``,
 where LEVEL is ``tcspc_slice`` or ``tcspc_top``. They are built from the
 checkout and are not committed.
 
@@ -32,9 +31,8 @@ parasitics             ``LEVEL_CORNER.spef``            one SPEF file for each c
 constraints            ``LEVEL.sdc``,                   functional and scan shift modes
                        ``LEVEL_shift.sdc``
 hold-fix summary       ``LEVEL_hold.rpt``               hold buffers for each corner, by path class
-                                                        (cross-domain, macro, scan). Not written yet:
-                                                        the split stands in the stage reports and in
-                                                        the run records under ``runs/``
+                                                        (cross-domain, macro, scan, other), written by
+                                                        ``scripts/hold_buffers.sh`` in ``make signoff``
 =====================  ===============================  =================================================
 
 Each Liberty file is written from the routed database in a session with one

@@ -53,6 +53,11 @@ step clocks-slice scripts/clock_report.sh tcspc_slice
 step clocks-top scripts/clock_report.sh tcspc_top
 step hold-buffers-slice scripts/hold_buffers.sh tcspc_slice
 step hold-buffers-top scripts/hold_buffers.sh tcspc_top
+for level in tcspc_slice tcspc_top; do
+    if [ -f build/clock_checks/$level/hold_buffers.txt ]; then
+        cp build/clock_checks/$level/hold_buffers.txt build/views/$level/${level}_hold.rpt
+    fi
+done
 
 # timing across both levels, scan shift through every chain, unknowns after reset
 step flat-timing scripts/flat_timing.sh

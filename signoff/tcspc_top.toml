@@ -82,3 +82,60 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "lock-up latches of the scan chains, open while the launching clock is low"
 
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["mark_pixel", "mark_line"]
+to = ["u_page_ctrl.u_marker_sync.sync_first"]
+reason = "the markers are asynchronous inputs and pass a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drain_fifo.write_gray", "u_drain_fifo.write_count[3]", "u_drain_fifo.release_gray", "u_drain_fifo.release_bin[3]"]
+reason = "drain FIFO pointers in Gray code, one bit changing per cycle; the top bit of the binary count is the Gray code's top bit, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.link_idle", "u_clock_reset.oclk_hold"]
+reason = "link reset handshake: the oclk side's request and the hclk side's cleared write side, each a level held until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_node.request", "u_ring_master.u_registers.acknowledge"]
+reason = "register ring request and acknowledge, four-phase, each level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_node.request_address", "u_ring_master.u_node.request_write", "u_ring_master.u_node.request_data"]
+to = ["u_ring_master.u_registers.access_address", "u_ring_master.u_registers.access_write", "u_ring_master.u_registers.response_data"]
+reason = "held by the ring node from before the request rises until the acknowledge returns; the hclk side takes them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_registers.response_data"]
+to = ["u_ring_master.u_node.transmit_shift"]
+reason = "held by the register file from the acknowledge until the request falls; the rclk side loads them only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_drain_fifo.entry"]
+to = ["u_readout.ro_data", "u_readout.ro_last", "u_readout.ro_line"]
+reason = "FIFO words, read on oclk only once the synchronized write pointer shows them and unchanged until the release pointer passes them"
+
+# The marker detectors run on rst_n alone, so that a marker in the first hclk cycle after
+# rst_n is not lost while hrst_n waits for the common edge. Each of them loads its own reset
+# value in the cycle in which rst_n rises, so the release, in whichever cycle it falls,
+# changes nothing but the synchronizers' first stages.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_page_ctrl.marker_last", "u_page_ctrl.pixel_history", "u_page_ctrl.line_pending", "u_page_ctrl.held_pixel", "u_page_ctrl.held_line"]
+modes = ["func"]
+reason = "release-safe registers: their next state after the release of rst_n equals their reset state until a synchronized marker edge arrives"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "link_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer of its domain"
