@@ -2,6 +2,9 @@ include = "signoff/tcspc_top.limits.toml"
 design = "designs/tcspc_top.json"
 related_clocks = [["hclk", "tclk"]]
 
+# the whole die with four slices inside: DRC, LVS and gate-level simulation take longer
+patience = 3
+
 [files]
 synth = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/1_2_yosys.v"
 odb = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/6_final.odb"
