@@ -34,31 +34,39 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports test_mode]
 
 # The flow reads this file without SIGNOFF_MODE and leaves scan_en free, so that timing
-# repair also sees the shift paths.
+# repair also sees the shift paths. The lock-up latches where a scan chain changes clock
+# exist from the scan stitching on and are named by the two clocks. The flow finds them in
+# its database, since its strict reading of this file takes no pattern that matches nothing.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # functional mode holds scan shift off
     set_case_analysis 0 [get_ports scan_en]
+
+    set scan_crossings [get_cells -quiet {scan_lockup*_tclk_hclk scan_lockup*_tclk_oclk scan_lockup*_oclk_hclk scan_lockup*_tclk_rclk scan_lockup*_rclk_hclk}]
 } else {
     # scan_en holds one value in each mode and changes only between shift and capture, so
     # its tree into all four domains is bounded by the 40 ns tester period
     set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 
-    # A lock-up latch where a chain changes clock feeds only the next register's scan data,
-    # a path that exists in shift alone, where all four clocks run at the 40 ns tester
-    # period. Its bound is that period, and its hold is checked in the shift mode, where the
-    # latch, open while its launching clock is low, gives half a period of margin. The
-    # latches exist from the scan stitching on, and are named by the two clocks.
-    set scan_crossings {}
+    set names {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[regexp {^scan_lockup[0-9]+_[0-9]+_([a-z]+)_([a-z]+)$} [$inst getName] -> launch capture] && $launch ne $capture} {
-            lappend scan_crossings [$inst getName]
+            lappend names [$inst getName]
         }
     }
-    if {[llength $scan_crossings]} {
-        set_max_delay -ignore_clock_latency 40.0 -from [get_cells $scan_crossings]
-        set_false_path -hold -from [get_cells $scan_crossings]
+    set scan_crossings {}
+    if {[llength $names]} {
+        set scan_crossings [get_cells $names]
     }
+}
+
+# A lock-up latch where a chain changes clock feeds only the next register's scan data, a
+# path that carries data in shift alone, where all four clocks run at the 40 ns tester
+# period. Its bound is that period, and its hold is checked in the shift mode, where the
+# latch, open while its launching clock is low, gives half a period of margin.
+if {[llength $scan_crossings]} {
+    set_max_delay -ignore_clock_latency 40.0 -from $scan_crossings
+    set_false_path -hold -from $scan_crossings
 }
 
 # port drive and load
