@@ -14,6 +14,8 @@ top-first-placement    tcspc_top    place  -0.615     n/a    n/a       n/a    n/
 slice-routed           tcspc_slice  final  +0.628     0      +0.007    0      0     212,278      slice_routed_signoff.rst
 top-global-route       tcspc_top    grt    0          0      +0.056    0      n/a   483,859      top_global_route.rst
 slice-second-signoff   tcspc_slice  final  +0.743     0      +0.076    0      0     215,260      slice_second_signoff.rst
+slice-record           tcspc_slice  final  +0.743     0      +0.076    0      0     215,260      slice_record_signoff.rst
+slice-final-signoff    tcspc_slice  final  +0.743     0      +0.076    0      0     215,260      slice_final_signoff.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the
