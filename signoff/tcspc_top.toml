@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/1_2_yosys.v"
-odb = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/eco/6_final.odb"
-gds = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/eco/6_final.gds"
+odb = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/6_final.odb"
+gds = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

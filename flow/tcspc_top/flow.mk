@@ -1,7 +1,6 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK = $(TOP_ROOT)/build/tcspc_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tcspc_top/base
-TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tcspc_top/eco
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_FLOW = $(TOP_ROOT)/flow/tcspc_top
 TOP_COMMON = $(TOP_ROOT)/flow/common
@@ -10,9 +9,6 @@ SLICE_VIEW_DIR ?= $(TOP_ROOT)/build/views/tcspc_slice
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
 	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_CORES)
-TOP_ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(TOP_FLOW)/config.mk SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
-	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco NUM_CORES=$(TOP_CORES)
 TOP_STAMP = cd $(TOP_ROOT) && scripts/content_stamp.sh
 TOP_RTL := $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json, sys; top, slice = (json.load(open(name))["files"] for name in sys.argv[1:]); print(" ".join(name for name in top if name not in slice))' $(TOP_ROOT)/designs/tcspc_top.json $(TOP_ROOT)/designs/tcspc_slice.json))
 
@@ -34,13 +30,12 @@ TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_
 TOP_GRT_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_VIEWS)
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_VIEWS)
 TOP_FILL_INPUTS = $(TOP_FLOW)/config.mk
-TOP_ECO_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/eco.tcl $(TOP_VIEWS)
 TOP_FINAL_INPUTS = $(TOP_FLOW)/config.mk $(SLICE_VIEW_DIR)/tcspc_slice.gds $(SLICE_VIEW_DIR)/tcspc_slice_typ.lib
 TOP_VIEWS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/write_views.tcl \
 	$(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc
 TOP_VIEW_DIR = $(TOP_ROOT)/build/views/tcspc_top
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fill top-eco top-final top-views \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fill top-final top-views \
 	top-floorplan-check top-early top-picture top-always
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -50,8 +45,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_2_route.odb
 top-fill: $(TOP_RESULTS)/5_route.odb
-top-eco: $(TOP_ECO_RESULTS)/5_route.odb
-top-final: $(TOP_ECO_RESULTS)/6_final.gds
+top-final: $(TOP_RESULTS)/6_final.gds
 top-views: $(TOP_VIEW_DIR)/tcspc_top.lef
 top-always:
 
@@ -79,14 +73,11 @@ $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb top-always
 $(TOP_STAMPS)/fill: $(TOP_RESULTS)/5_2_route.odb top-always
 	$(TOP_STAMP) $@ $(TOP_FILL_INPUTS) $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc
 
-$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb top-always
-	$(TOP_STAMP) $@ $(TOP_ECO_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb top-always
+	$(TOP_STAMP) $@ $(TOP_FINAL_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 
-$(TOP_STAMPS)/final: $(TOP_ECO_RESULTS)/5_route.odb top-always
-	$(TOP_STAMP) $@ $(TOP_FINAL_INPUTS) $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route.sdc
-
-$(TOP_STAMPS)/views: $(TOP_ECO_RESULTS)/6_final.gds top-always
-	$(TOP_STAMP) $@ $(TOP_VIEWS_INPUTS) $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds
+$(TOP_STAMPS)/views: $(TOP_RESULTS)/6_final.gds top-always
+	$(TOP_STAMP) $@ $(TOP_VIEWS_INPUTS) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 
 # each stage from the saved database of the one before
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
@@ -110,24 +101,16 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/fill
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The routed top is repaired once more on its extracted wires, as a scripted stage of a
-# variant of its own, and finished from there.
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_start.odb
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route_start.sdc
-	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
-	$(TOP_ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
 # hand-off views, each corner's timing model in a session of its own
 $(TOP_VIEW_DIR)/tcspc_top.lef: $(TOP_STAMPS)/views
 	for corner in slow typ fast; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DATABASE=$(TOP_ECO_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEW_DIR) || exit 1; \
+			VIEW_CORNER=$$corner VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEW_DIR) || exit 1; \
 	done
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEW_DIR)/tcspc_top.gds
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEW_DIR)/tcspc_top.gds
 	cp $(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc $(TOP_VIEW_DIR)/
 
 # floorplan targets and the early sign-off run on the placed top
@@ -140,8 +123,8 @@ top-floorplan-check: $(TOP_RESULTS)/3_place.odb
 top-early: $(TOP_RESULTS)/3_place.odb
 	cd $(TOP_ROOT) && signoff run signoff/tcspc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY_OUT) -j $(TOP_SIGNOFF_CORES)
 
-top-picture: $(TOP_ECO_RESULTS)/6_final.gds
+top-picture: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_ROOT)/build/pictures
-	cd $(TOP_ROOT) && openroad -python -no_init -exit scripts/layout_picture.py $(TOP_ECO_RESULTS)/6_final.odb build/pictures/tcspc_top.png
+	cd $(TOP_ROOT) && openroad -python -no_init -exit scripts/layout_picture.py $(TOP_RESULTS)/6_final.odb build/pictures/tcspc_top.png
 	cd $(TOP_ROOT) && openroad -python -no_init -exit scripts/congestion_picture.py $(TOP_RESULTS)/5_1_grt.odb \
 		$(TOP_RESULTS)/route.guide build/pictures/tcspc_top_congestion.png
