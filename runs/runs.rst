@@ -16,6 +16,8 @@ top-global-route       tcspc_top    grt    0          0      +0.056    0      n/
 slice-second-signoff   tcspc_slice  final  +0.743     0      +0.076    0      0     215,260      slice_second_signoff.rst
 slice-record           tcspc_slice  final  +0.743     0      +0.076    0      0     215,260      slice_record_signoff.rst
 slice-final-signoff    tcspc_slice  final  +0.743     0      +0.076    0      0     215,260      slice_final_signoff.rst
+top-routed             tcspc_top    final  -1.960     -6.79  -0.0005   0      0     485,836      top_routed.rst
+top-signoff            tcspc_top    final  -1.960     -6.79  -0.0005   0      1     485,836      top_signoff.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the

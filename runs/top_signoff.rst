@@ -1,0 +1,71 @@
+Top, sign-off run
+=================
+
+The whole ``signoff run signoff/tcspc_top.toml --record`` on the routed top of
+run ``top-routed``, read with the current constraints, where the lock-up
+latches that change clock keep their bound in both readings (started 04:04 on
+2026-12-21, twelve cores). The slice's own run had passed before it, so the
+slices' layouts count as signed off in LVS and in the levels check.
+
+The verdict lines, in the order the checks ended::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  antenna      1 of 1 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 76 s
+    PASS  crossings    11 of 11 items passed, 76 s
+    PASS  placement    3 of 3 items passed, 111 s
+    PASS  lvs          10 of 10 items passed, 2033 s
+    PASS  parasitics   3 of 3 items passed, 2095 s
+    OPEN  electrical   6 of 19 items passed, 2095 s
+    OPEN  slack        36 of 39 items passed, 2096 s
+    PASS  corners      12 of 12 items passed, 2097 s
+    PASS  grid         7 of 7 items passed, 2121 s
+    PASS  routing      6 of 6 items passed, 2494 s
+    PASS  coverage     3 of 3 items passed, 2749 s
+    OPEN  clocks       20 of 22 items passed, 3031 s
+    PASS  exceptions   3 of 3 items passed, 3032 s
+    PASS  constrained  19 of 19 items passed, 3032 s
+    PASS  sdc          23 of 23 items passed, 3035 s
+    PASS  macros       7 of 7 items passed, 3265 s
+    PASS  bench        16 of 16 items passed, 3265 s
+    PASS  rtl          6 of 6 items passed, 3319 s
+    PASS  power        6 of 6 items passed, 3383 s
+    PASS  ir           2 of 2 items passed, 3577 s
+    PASS  mutants      2 of 2 items passed, 3968 s
+    PASS  gatesim      20 of 20 items passed, 4866 s
+
+Open, each in ``signoff/pending`` with its figure:
+
+- ``slack``: setup -1.960 ns at the slow corner on the enable of the clock
+  gate of register-file channel 10 (18 of 9,220 endpoints, -6.79 ns in all),
+  and -0.0005 ns of hold on ``tclk_toggle`` to ``toggle_sample`` at the fast
+  corner in both modes.
+- ``electrical``: 64 pins over the slew limit and 70 over the capacitance
+  limit at the slow corner, the drain address to the four slices worst at
+  799.5 fF for 600.
+- ``clocks``: 431 ps of clock slew at the typical corner on 52 register-file
+  pins, for 150 ps.
+- ``drc``: a Metal3 minimum-area sliver where a top wire ends on a pin of
+  ``u_slice3``, found by the deck that finished first.
+
+LVS, antennas, equivalence with the synthesized netlist and the RTL,
+structure, crossings, the bench with its four goals, coverage, mutants,
+gate-level simulation (20 runs), power and IR drop (0.09% on VDD, 0.10% on
+VSS) pass.
+
+The project's checks on the same layout and its sign-off parasitics:
+
+- ``scripts/flat_timing.sh``: FAIL. Flat, the top's own miss of -1.960 ns
+  stays, and ``scan_in[4]`` into the first scan flop of ``u_slice2`` misses by
+  0.559 ns in the functional mode, a path that the top passes when it reads
+  the slice's timing model. Hold at the slices' endpoints is up to 0.139 ns
+  worse flat than in the slice's own run, and stays positive (+0.024 ns at
+  the fast corner).
+- ``scripts/clock_report.sh tcspc_top`` and ``hold_buffers.sh tcspc_top``:
+  PASS (figures in ``top_routed.rst``).
+- ``scripts/scan_flush_top.sh``: 8 passed, 0 failed.

@@ -10,30 +10,34 @@ stream. The design has two levels, four hardened slices (`tcspc_slice`, eight
 front ends and a bank of four 512x16 two-port SRAMs each) under the top
 (`tcspc_top`, queues, crossbar, page swap, drain, readout and register ring).
 
-![tcspc_top after global routing](runs/tcspc_top_grt.png)
+![tcspc_top routed](runs/tcspc_top_final.png)
 
-The top after global routing: the four slices in a row along the north edge,
-the top's logic in the strip below them (colours by module, queues and
-allocators in the middle), and the keep-out for the process and temperature
-monitor in the south-east corner. Run `top-global-route` in `runs/`; the
-routed slice alone is `runs/tcspc_slice_final.png`.
+The routed top: the four slices in a row along the north edge, the top's
+logic in the strip below them (colours by module, queues and allocators in the
+middle), and the keep-out for the process and temperature monitor in the
+south-east corner. Run `top-routed` in `runs/`; the routed slice alone is
+`runs/tcspc_slice_final.png`, and `runs/tcspc_top_congestion.png` is the top's
+global-route congestion.
 
-**Status: not signed off.** The slice is routed to GDS. Its second full
-`signoff` run passes every check but two: timing in both modes at every
-corner, DRC, LVS, antennas, IR drop, clocks, electrical limits, equivalence
-with the netlist and the RTL, crossings, coverage and mutants. Gate-level
-simulation failed there on a bench fault, and passed all 20 runs when run
-alone on the fixed bench. The record check waits for a whole run with
-`--record`, and stands in `signoff/pending`. The top is
-through its clock tree and global routing on the routed slice's views, with
-setup and hold met there; its scan chains are not stitched, it is not routed
-in detail, and it has had no full `signoff` run.
+**Status: the slice is signed off, the top is not.** The slice's whole
+`signoff` run ends in SIGNOFF PASS (29 checks, run `slice-final-signoff`).
+The top is routed to GDS with its views, on the slice's views, and has had a
+whole `signoff` run (run `top-signoff`, figures below), whose last two DRC
+decks were still running when this was written. Its misses, setup and slew on
+long enable nets of the register file's clock gates, capacitance on the drain
+address to the slices, clock slew in the register file and one Metal3 sliver
+at a slice pin, stand in `signoff/pending` with their figures and causes. The project's own checks run
+on both levels through `make signoff`.
+
+The RTL is frozen at commit 6d569fe. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. CI
+runs the coverage check at the top with every push.
 
 ## Targets and measured results
 
-The RTL and bench behind these figures are those of commit 30323c1; the layout figures come from the runs named. Each names the run that gave it:
-`runs/` holds the record of each layout run, `bench` is
-`signoff run signoff/tcspc_top.toml --only bench`.
+The RTL and bench behind these figures are those of commit 30323c1 (the RTL
+of 6d569fe); the layout figures come from the runs named, recorded in `runs/`.
+`bench` is `signoff run signoff/tcspc_top.toml --only bench`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,28 +46,35 @@ The RTL and bench behind these figures are those of commit 30323c1; the layout f
 | events per cycle aimed at one bank | 0.99 at least | 1.0 | bench, test=one_bank |
 | page drain with `ro_ready` high (oclk cycles) | 2048 at most | 2048 | bench, test=drain |
 | latency, TDC port to SRAM write (hclk cycles) | 14 at most | 11 | `tb/unit/latency_tb.sv` |
-| slice setup, slow corner, OCV, func / shift (ns) | 0 at least | +0.743 / +12.196 | slice-second-signoff |
-| slice hold, slow / typical / fast (ns) | 0 at least | +0.297 / +0.164 / +0.076 | slice-second-signoff |
-| slice clock skew (ns) | 0.6 at most | 0.196 | slice-second-signoff |
-| slice insertion, mean at slow (ns) | 2.7 at most | 1.189 | slice-second-signoff |
-| hclk against tclk at crossing pairs, slice (ns) | 0.5 at most | 0.156 | slice-one-column (global route) |
-| slice hold buffers (share of cell area) | 8% at most | 2.58% | slice-second-signoff |
-| slice static IR drop | 2.0% at most | 0.15% | slice-second-signoff |
-| slice DRC, LVS, antennas, equivalence, crossings | clean | clean | slice-second-signoff |
-| slice utilization | 52% | 51.9% | slice-one-column (placement) |
-| top utilization | 52% | 40.3% (listed miss) | top-global-route |
-| top setup, slow corner (ns) | 0 at least | 0 (met, global route) | top-global-route |
-| top hold, fast corner (ns) | 0 at least | +0.056 (global route) | top-global-route |
-| top clock skew, hclk (ns) | 0.6 at most | 0.406 (global route) | top-global-route |
-| channels between slices (um) | 40 at most | 20.16 | top-global-route |
-| die aspect ratio | about 2.5:1 | 2.13:1, 3041 x 1429 um (listed miss) | top-global-route |
-| top insertion from clock ports (ns) | 5.1 at most | 3.32 at the top's flops, slices' registers 3.06 | top-global-route |
-| hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.190 | top-global-route |
-| top hold buffers | 10% at most | 0.00% (1 buffer, global route) | top-global-route |
-| top static IR drop | 1.0% at most | not run | |
-| top DRC, LVS, antennas | clean | not run | |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-final-signoff |
+| slice setup, slow corner, OCV, func / shift (ns) | 0 at least | +0.743 / +12.196 | slice-final-signoff |
+| slice hold, slow / typical / fast (ns) | 0 at least | +0.297 / +0.164 / +0.076 | slice-final-signoff |
+| slice clock skew, hclk / tclk (ns) | 0.6 at most | 0.196 / 0.188 | slice-record, `clock_report.sh` |
+| slice insertion, slow, max (ns) | 2.7 at most | 1.394 | slice-record, `clock_report.sh` |
+| hclk against tclk at crossing pairs, slice (ns) | 0.5 at most | 0.152 | slice-record, `clock_report.sh` |
+| slice hold buffers (share of cell area) | 8% at most | 2.58% | slice-record, `hold_buffers.sh` |
+| slice static IR drop | 2.0% at most | 0.15% | slice-final-signoff |
+| slice DRC, LVS, antennas, equivalence, crossings | clean | clean | slice-final-signoff |
+| slice utilization | 52% | 52.0% | CI, `check_floorplan.py` |
+| top sign-off | SIGNOFF PASS | not signed off: the misses below stand in `signoff/pending` | top-signoff |
+| top setup, slow corner (ns) | 0 at least | -1.960 (listed miss) | top-signoff |
+| top hold, fast corner (ns) | 0 at least | -0.0005 (listed miss) | top-signoff |
+| top slew and capacitance misses, slow corner | none | 64 slew and 70 capacitance pins, and fanout (listed miss) | top-signoff |
+| top clock slew, typical (ps) | 150 at most | 431 on 52 pins (listed miss) | top-signoff |
+| top insertion from clock ports, slow, max (ns) | 5.1 at most | 3.659 (slice registers), 3.630 (top registers) | top-routed, `clock_report.sh` |
+| top clock skew, hclk / tclk (ns) | 0.6 at most | 0.552 / 0.394 | top-routed, `clock_report.sh` |
+| hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.229 | top-routed, `clock_report.sh` |
+| top hold buffers | 10% at most | 0.12% (35 buffers, scan) | top-routed, `hold_buffers.sh` |
+| top static IR drop | 1.0% at most | 0.09% (VDD), 0.10% (VSS) | top-signoff |
+| top DRC, LVS, antennas | clean | LVS and antennas clean; DRC one Metal3 minimum-area sliver at a slice pin (listed miss) | top-signoff |
+| top utilization | 52% | 40.4% (listed miss) | top-routed |
+| die aspect ratio | about 2.5:1 | 2.13:1, 3041 x 1429 um (listed miss) | top-routed |
+| channels between slices (um) | 40 at most | 20.16 | top-routed |
+| scan chains, shift through every chain | all | 2 of 2 (slice), 8 of 8 (top) | `scan_flush.sh`, `scan_flush_top.sh` |
+| control outputs known after reset, four-state | all | 3 of 3 runs | `xcheck.sh` |
+| flat timing across both levels | met | setup -1.960, and -0.559 on a scan input into a slice; hold -0.0005 (listed miss) | `flat_timing.sh`, top-signoff |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | `signoff --only mutants` at the top |
-| coverage, lines and branches | 90% | passed | `signoff --only coverage` at the top |
+| coverage, lines and branches | 90% | passed | `signoff --only coverage` at the top, in CI |
 
 ## Repository
 
@@ -92,20 +103,39 @@ the project's sign-off. `make model` also needs rumur (Debian package).
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the model tests, the unit benches, `signoff run --only
-lock,design,bench,mutants` at the top and `lock,design,bench` at the slice, the
-slice flow through placement with its floorplan check and `signoff run
---early`, and the top's synthesis with `signoff run --early`.
+needs. It runs the model tests, the unit benches, the four-state reset check,
+`signoff run --only lock,design,bench,mutants,coverage` at the top and
+`lock,design,bench` at the slice, the slice flow through placement with its
+floorplan check and `signoff run --early`, and the top's synthesis with
+`signoff run --early`. A fresh clone gave 10 passed, 0 failed in about 100
+minutes, most of it the mutation check.
 
 | target | does |
 |---|---|
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt` | slice flow stages, each from the saved database of the one before |
-| `make slice-route`, `slice-fill`, `slice-final`, `slice-views`, `slice-scan`, `slice-picture` | slice routing, GDS, hand-off views, scan flush, picture |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt` | top flow stages |
-| `make top-floorplan-check`, `top-early`, `top-picture` | the top's floorplan check, early sign-off run and picture |
-| `make function` | `signoff` function checks at both levels |
-| `make unit` | unit benches |
+| `make slice-route`, `slice-fill`, `slice-final`, `slice-views`, `slice-scan`, `slice-picture` | slice routing, GDS, hand-off views, scan flush, pictures |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt` | top flow stages; scan is stitched in placement |
+| `make top-route`, `top-fill`, `top-final`, `top-views`, `top-picture` | top routing, GDS, hand-off views, pictures |
+| `make views` | the hand-off views of both levels under `build/views/` |
+| `make signoff` | both levels from a clean checkout, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`) |
+| `make top-floorplan-check`, `top-early` | the top's floorplan check and early sign-off run |
+| `make function`, `make unit`, `make xcheck` | `signoff` function checks at both levels, unit benches, four-state reset check |
 | `make model` | Murphi models (outside CI) |
 
 A stage is redone when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder.
+
+## The project's own checks
+
+`make signoff` runs these after the sign-off command, on each level's routed
+database and its sign-off parasitics. Each was seen to fail on a bad input
+(`runs/checks_seen_to_fail.rst`).
+
+| script | judges |
+|---|---|
+| `scripts/check_floorplan.py`, `check_floorplan_top.py` | floorplan, macros, pins, utilization |
+| `scripts/clock_report.sh LEVEL` | insertion and skew per domain and corner, hclk against tclk at every crossing register pair, SRAM and slice clock pins against their neighbours |
+| `scripts/hold_buffers.sh LEVEL` | hold-buffer area per corner, split into cross-domain, macro, scan and other paths |
+| `scripts/flat_timing.sh` | the top timed flat with every slice from its own netlist and parasitics, against each level's report |
+| `scripts/scan_flush.sh`, `scan_flush_top.sh` | a random pattern shifted through every chain of the final netlists |
+| `scripts/xcheck.sh` | a four-state Icarus simulation of both levels in which no control output is unknown after reset |
