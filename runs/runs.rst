@@ -18,6 +18,7 @@ slice-record           tcspc_slice  final  +0.743     0      +0.076    0      0 
 slice-final-signoff    tcspc_slice  final  +0.743     0      +0.076    0      0     215,260      slice_final_signoff.rst
 top-routed             tcspc_top    final  -1.960     -6.79  -0.0005   0      0     485,836      top_routed.rst
 top-signoff            tcspc_top    final  -1.960     -6.79  -0.0005   0      1     485,836      top_signoff.rst
+top-repair-margins     tcspc_top    final  -0.94      -2.33  n/a       0      n/a   486,622      top_repair_margins.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the
