@@ -69,3 +69,29 @@ The project's checks on the same layout and its sign-off parasitics:
 - ``scripts/clock_report.sh tcspc_top`` and ``hold_buffers.sh tcspc_top``:
   PASS (figures in ``top_routed.rst``).
 - ``scripts/scan_flush_top.sh``: 8 passed, 0 failed.
+
+The worst setup path at the slow corner, functional mode, from the run's
+report (clock tree and nets left out)::
+
+    Startpoint: u_ring_master.u_registers.word_select[10]$_DFFE_PN0P_
+                (rising edge-triggered flip-flop clocked by hclk)
+    Endpoint: u_ring_master.u_registers.g_channel[10].u_gate.u_gate
+              (rising clock gating-check end-point clocked by hclk)
+    Path Group: hclk
+    Path Type: max
+                        0.0851    0.0033    3.4284 ^ u_ring_master.u_registers.word_select[10]$_DFFE_PN0P_/CLK (sg
+         8  233.8528    1.4580    1.3889    4.8174 ^ u_ring_master.u_registers.word_select[10]$_DFFE_PN0P_/Q (sg13
+         8  201.3016    1.2495    1.6891    6.5065 v _32045_/Y (sg13g2_inv_1)
+         6  115.3623    0.5977    0.8438    7.3503 v place10154/X (sg13g2_buf_1)
+         1  249.2047    4.7710    3.8599   11.2102 ^ _32047_/Y (sg13g2_nor3_1)
+                        4.7744    0.1112   11.3214 ^ u_ring_master.u_registers.g_channel[10].u_gate.u_gate/GATE (s
+                                           11.3214   data arrival time
+                                 -0.2500   10.1492   clock uncertainty
+                                 -0.9063    9.3615   library setup time
+                                            9.3615   data required time
+                                            9.3615   data required time
+                                          -11.3214   data arrival time
+                                           -1.9599   slack (VIOLATED)
+
+A word-select flop drives 234 fF, and the NOR that makes channel 10's clock
+enable drives 249 fF to the gate beside its registers, with a slew of 4.8 ns.
