@@ -26,8 +26,10 @@ whole `signoff` run (run `top-signoff`, figures below), whose last two DRC
 decks were still running when this was written. Its misses, setup and slew on
 long enable nets of the register file's clock gates, capacitance on the drain
 address to the slices, clock slew in the register file and one Metal3 sliver
-at a slice pin, stand in `signoff/pending` with their figures and causes. The project's own checks run
-on both levels through `make signoff`.
+at a slice pin, stand in `signoff/pending` with their figures and causes.
+The project's own checks were run on both levels' routed layouts one by one.
+`make signoff` rebuilds both levels and runs the sign-off command and all of
+these checks, and has not yet been run whole from a clean checkout.
 
 The RTL is frozen at commit 6d569fe. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. CI
