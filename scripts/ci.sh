@@ -3,26 +3,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local started=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - started)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - started)) s)"
-    fi
-    tail -n 25 "build/ci/$name.log"
-}
+log_dir=build/ci
+tail_lines=25
+mkdir -p "$log_dir"
+source scripts/steps.sh
 
 signoff_step() {
     # signoff exits 0 on PARTIAL and OPEN as well, so its verdict line is read too
@@ -49,8 +33,4 @@ step top-synth make top-synth-placed
 step top-early signoff_step build/ci/top-early.verdict signoff/tcspc_top.toml \
     --early build/tcspc_top_ci/results/ihp-sg13g2/tcspc_top/base/1_2_yosys.v -j 8 --out build/ci/signoff_top_early
 
-if [ "$failed" -gt 0 ]; then
-    echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_summary

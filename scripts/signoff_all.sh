@@ -8,27 +8,9 @@ cores=${SIGNOFF_CORES:-6}
 slice_results=build/tcspc_slice/results/ihp-sg13g2/tcspc_slice/base
 top_results=build/tcspc_top/results/ihp-sg13g2/tcspc_top/base
 log_dir=build/signoff_all
+tail_lines=12
 mkdir -p "$log_dir"
-
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local started=$SECONDS
-    if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - started)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - started)) s)"
-    fi
-    tail -n 12 "$log_dir/$name.log"
-}
+source scripts/steps.sh
 
 # Only SIGNOFF PASS counts here: OPEN and PARTIAL exit 0 as well.
 signoff_step() {
@@ -67,8 +49,4 @@ step scan-top scripts/scan_flush_top.sh build/views/tcspc_top/tcspc_top.v \
     build/tcspc_top/reports/ihp-sg13g2/tcspc_top/base/scan_chains.txt build/views/tcspc_slice/tcspc_slice.v build/tcspc_top/scan_flush
 step reset-xcheck scripts/xcheck.sh
 
-if [ "$failed" -gt 0 ]; then
-    echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_summary
