@@ -95,3 +95,9 @@ report (clock tree and nets left out)::
 
 A word-select flop drives 234 fF, and the NOR that makes channel 10's clock
 enable drives 249 fF to the gate beside its registers, with a slew of 4.8 ns.
+
+The run had no verdict when the work stopped: two of the kit's DRC decks on the
+whole die (``extra0`` and ``extra4``) were still running after 2 h 48 min, so
+the run wrote no ``report.json`` and no row of ``runs/signoff.csv``. The top's
+DRC result above is that of the decks that had finished. ``scripts/flat_timing.sh``
+therefore also reported the missing top report among its problems.
