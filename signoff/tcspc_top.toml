@@ -5,10 +5,23 @@ related_clocks = [["hclk", "tclk"]]
 # the whole die with four slices inside: DRC, LVS and gate-level simulation take longer
 patience = 3
 
+# The kit's extra DRC rules are left out at the top, as the release bars leave them out for
+# a design of over 10,000 cells; sign-off prints this on every run. On the whole die two of
+# their decks (the front-end rules and the latch-up distances LU.c and LU.c1) ran flat for
+# over 2 h 48 min without ending (run top-signoff). The slice's own runs include them and
+# pass, and the main rules still run over the whole die.
+[decks]
+extra_rules = false
+
+# the flow variant judged: base is the routed flow's result; others come from
+# scripted stages on its routed database (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/1_2_yosys.v"
-odb = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/6_final.odb"
-gds = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/base/6_final.gds"
+odb = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/$variant/6_final.odb"
+gds = "build/tcspc_top/results/ihp-sg13g2/tcspc_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
