@@ -25,7 +25,11 @@ case $level in
         usage "no level"
         ;;
 esac
-odb=build/$level/results/ihp-sg13g2/$level/base/6_final.odb
+# each level is judged on its flow's result (variant base); TOP_VARIANT names another for
+# the top, such as the repair stage's eco
+variant=base
+[ "$level" = tcspc_top ] && variant=${TOP_VARIANT:-base}
+odb=build/$level/results/ihp-sg13g2/$level/$variant/6_final.odb
 spef_dir=build/signoff/$level/parasitics
 slice_report=build/clock_checks/tcspc_slice/clock_report.txt
 corners="slow typ fast"

@@ -67,22 +67,29 @@ def read_records(path):
     return parasitics, cells, buffers, paths
 
 
-def logged_insertions(folder, database):
-    """Hold buffers that repair_timing reported in the logs of the database's stage and those before it."""
+def logged_insertions(folders, database):
+    """Hold buffers that repair_timing reported in the logs of the database's stage and those before it.
+
+    FOLDERS holds one log folder, or several joined by ':' for a variant built on another's
+    result, such as the top's repair stage on the routed flow."""
     stage = stage_of(database)
     if stage is None:
         raise Unreadable(f"{database} names no flow stage")
-    logs = sorted(path for path in glob.glob(os.path.join(folder, "*.log"))
-                  if stage_of(path) is not None and stage_of(path) <= stage)
-    if not logs:
-        raise Unreadable(f"no flow logs up to stage {stage} in {folder}")
+    logs = []
+    for folder in folders.split(":"):
+        found = sorted(path for path in glob.glob(os.path.join(folder, "*.log"))
+                       if stage_of(path) is not None and stage_of(path) <= stage)
+        if not found:
+            raise Unreadable(f"no flow logs up to stage {stage} in {folder}")
+        logs += found
     counts = {}
     for path in logs:
         with open(path, errors="replace") as log:
             for line in log:
                 found = re.search(r"RSZ-0032\] Inserted (\d+) hold buffers", line)
                 if found:
-                    counts[os.path.basename(path)] = counts.get(os.path.basename(path), 0) + int(found.group(1))
+                    name = os.path.join(os.path.basename(os.path.dirname(path)), os.path.basename(path))
+                    counts[name] = counts.get(name, 0) + int(found.group(1))
     return counts
 
 
@@ -90,7 +97,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
     parser.add_argument("database")
-    parser.add_argument("logs", help="the flow's log folder")
+    parser.add_argument("logs", help="the flow's log folder, or several joined by ':'")
     parser.add_argument("bar", type=float, help="largest share of the standard-cell area, in percent")
     parser.add_argument("report")
     parser.add_argument("records", nargs="+", help="CORNER:MODE:FILE")

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/hold_buffers.sh tcspc_slice|tcspc_top [--odb FILE] [--spef DIR | --estimate] [--logs DIR]
+# Usage: scripts/hold_buffers.sh tcspc_slice|tcspc_top [--odb FILE] [--spef DIR | --estimate] [--logs DIR[:DIR]]
 #        [--corners "slow typ fast"] [--bar PERCENT] [--out DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -17,9 +17,14 @@ case $level in
     tcspc_top) bar=10.0 ;;
     *) usage "no level" ;;
 esac
-odb=build/$level/results/ihp-sg13g2/$level/base/6_final.odb
+# each level is judged on its flow's result (variant base); TOP_VARIANT names another for
+# the top, such as the repair stage's eco
+variant=base
+[ "$level" = tcspc_top ] && variant=${TOP_VARIANT:-base}
+odb=build/$level/results/ihp-sg13g2/$level/$variant/6_final.odb
 spef_dir=build/signoff/$level/parasitics
 logs=build/$level/logs/ihp-sg13g2/$level/base
+[ "$variant" = base ] || logs=$logs:build/$level/logs/ihp-sg13g2/$level/$variant
 corners="slow typ fast"
 out=build/clock_checks/$level
 
@@ -51,7 +56,10 @@ fail() {
 
 # inputs
 [ -f "$odb" ] || fail "no database $odb"
-[ -d "$logs" ] || fail "no flow logs in $logs"
+IFS=: read -ra log_dirs <<< "$logs"
+for dir in "${log_dirs[@]}"; do
+    [ -d "$dir" ] || fail "no flow logs in $dir"
+done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 command -v openroad > /dev/null || fail "no openroad"
 cell_dir=$FLOW_HOME/platforms/ihp-sg13g2/lib

@@ -35,6 +35,17 @@ TOP_VIEWS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/write_views.tcl \
 	$(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc
 TOP_VIEW_DIR = $(TOP_ROOT)/build/views/tcspc_top
 
+# The repair stage on the routed top writes flow variant eco: its 6_1_fill.odb, then the
+# flow's own final report and GDS steps. It does not close the top yet (runs/top_eco.rst),
+# so sign-off, the views and the project's checks read variant base.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tcspc_top/eco
+TOP_ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_FLOW)/config.mk SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
+	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco NUM_CORES=$(TOP_CORES)
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fill top-final top-views \
 	top-floorplan-check top-early top-picture top-always
 
@@ -105,6 +116,17 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
 # hand-off views, each corner's timing model in a session of its own
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds top-always
+	$(TOP_STAMP) $@ $(TOP_FLOW)/config.mk $(TOP_FLOW)/eco.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_eco_start.odb
+	for name in 6_0_eco_start 6_1_fill 5_route; do cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/$$name.sdc; done
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds elapsed
+
 $(TOP_VIEW_DIR)/tcspc_top.lef: $(TOP_STAMPS)/views
 	for corner in slow typ fast; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
