@@ -41,8 +41,9 @@ model tests                               13 planted faults in copies of the mod
                                           slice with no tree; a SPEF with half its nets      bars``; ``drives a net without parasitics``, exit 1
                                           removed                                            each
 ``scripts/hold_buffers.sh``               the routed slice with ``--bar 2.0``; another       ``2.58% ... FAIL``; ``340 hold buffers in the
-                                          run's flow logs; a slack replaced by text          database against 1 in the flow logs``; ``unparsed
-                                                                                             line``, exit 1 each
+                                          run's flow logs; a slack replaced by text; the     database against 1 in the flow logs``; ``unparsed
+                                          top with a second log folder that does not exist   line``; ``no flow logs in /nonexistent``, exit 1
+                                                                                             each
 ``scripts/flat_timing.sh``                the slice's SPEF cut to 90% of its nets; a         ``7207 loaded nets without parasitics``; ``1 inputs
                                           missing SPEF; a top netlist with a syntax error    missing``; ``did not finish``, FAIL each
 ``scripts/scan_flush_top.sh``             chain lengths 3 and 5 listed one off; the scan     ``6 passed, 2 failed`` each, exit 1; a missing

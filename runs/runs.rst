@@ -19,9 +19,11 @@ slice-final-signoff    tcspc_slice  final  +0.743     0      +0.076    0      0 
 top-routed             tcspc_top    final  -1.960     -6.79  -0.0005   0      0     485,836      top_routed.rst
 top-signoff            tcspc_top    final  -1.960     -6.79  -0.0005   0      1     485,836      top_signoff.rst
 top-repair-margins     tcspc_top    final  -0.94      -2.33  n/a       0      n/a   486,622      top_repair_margins.rst
+top-base-signoff       tcspc_top    final  -1.960     -6.79  -0.0005   0      0     486,110      top_base_signoff.rst
+top-eco                tcspc_top    final  -1.400     -130.8 +0.038    0      n/a   n/a          top_eco.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the
 project's checks that were seen to fail on a bad input in
-``checks_seen_to_fail.rst``. The DRC count is the router's and the kit deck's. Hold at placement is from
+``checks_seen_to_fail.rst``. The DRC count is the router's and the kit deck's (at the top from top-base-signoff on, its main rules only). Hold at placement is from
 ideal clocks and is only indicative.

@@ -21,15 +21,27 @@ global-route congestion.
 
 **Status: the slice is signed off, the top is not.** The slice's whole
 `signoff` run ends in SIGNOFF PASS (29 checks, run `slice-final-signoff`).
-The top is routed to GDS with its views, on the slice's views, and has had a
-whole `signoff` run (run `top-signoff`, figures below), whose last two DRC
-decks were still running when this was written. Its misses, setup and slew on
-long enable nets of the register file's clock gates, capacitance on the drain
-address to the slices, clock slew in the register file and one Metal3 sliver
-at a slice pin, stand in `signoff/pending` with their figures and causes.
-The project's own checks were run on both levels' routed layouts one by one.
-`make signoff` rebuilds both levels and runs the sign-off command and all of
-these checks, and has not yet been run whole from a clean checkout.
+The top is routed to GDS with its views, on the slice's views, and its whole
+`signoff` run (run `top-base-signoff`) has a verdict: SIGNOFF FAIL, where the
+only failed check, `drc`, failed because its pending row had nothing left
+under it; that row has since been removed. LVS, antennas, the kit's main DRC
+rules over the whole die, equivalence, the bench and its goals, coverage,
+mutants, gate-level simulation, power and IR pass. Slack, electrical and
+clocks stay open in `signoff/pending` with their figures and causes: setup and
+slew on the enables of the register file's clock gates, capacitance on the
+drain address to the slices, and clock slew in the register file. The kit's
+extra DRC rules are not run at the top (`[decks] extra_rules = false`, printed
+by every run): two of their decks ran on the whole die for nearly three hours
+without ending. The slice's runs include them; the top's own logic has not been
+checked against them.
+
+A repair stage on the routed top (`make top-eco`, `runs/top_eco.rst`) sizes
+drivers up on extracted wires and routes the top again; it takes the worst
+setup slack from -1.960 to -1.400 ns and clears the hold miss, but spreads the
+setup misses, so it does not close the top and sign-off reads the flow's
+result. The project's own checks were run on both levels' routed layouts one
+by one. `make signoff` rebuilds both levels and runs the sign-off command and
+all of these checks, and has not been run whole from a clean checkout.
 
 The RTL is frozen at commit 6d569fe. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. CI
@@ -58,23 +70,23 @@ of 6d569fe); the layout figures come from the runs named, recorded in `runs/`.
 | slice static IR drop | 2.0% at most | 0.15% | slice-final-signoff |
 | slice DRC, LVS, antennas, equivalence, crossings | clean | clean | slice-final-signoff |
 | slice utilization | 52% | 52.0% | CI, `check_floorplan.py` |
-| top sign-off | SIGNOFF PASS | not signed off: the misses below stand in `signoff/pending` | top-signoff |
-| top setup, slow corner (ns) | 0 at least | -1.960 (listed miss) | top-signoff |
-| top hold, fast corner (ns) | 0 at least | -0.0005 (listed miss) | top-signoff |
-| top slew and capacitance misses, slow corner | none | 64 slew and 70 capacitance pins, and fanout (listed miss) | top-signoff |
-| top clock slew, typical (ps) | 150 at most | 431 on 52 pins (listed miss) | top-signoff |
+| top sign-off | SIGNOFF PASS | not signed off: the misses below stand in `signoff/pending` | top-base-signoff |
+| top setup, slow corner (ns) | 0 at least | -1.960 (listed miss) | top-base-signoff |
+| top hold, fast corner (ns) | 0 at least | -0.0005 (listed miss) | top-base-signoff |
+| top slew and capacitance misses, slow corner | none | 64 slew and 70 capacitance pins, and fanout (listed miss) | top-base-signoff |
+| top clock slew, typical (ps) | 150 at most | 431 on 52 pins (listed miss) | top-base-signoff |
 | top insertion from clock ports, slow, max (ns) | 5.1 at most | 3.659 (slice registers), 3.630 (top registers) | top-routed, `clock_report.sh` |
 | top clock skew, hclk / tclk (ns) | 0.6 at most | 0.552 / 0.394 | top-routed, `clock_report.sh` |
 | hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.229 | top-routed, `clock_report.sh` |
 | top hold buffers | 10% at most | 0.12% (35 buffers, scan) | top-routed, `hold_buffers.sh` |
-| top static IR drop | 1.0% at most | 0.09% (VDD), 0.10% (VSS) | top-signoff |
-| top DRC, LVS, antennas | clean | LVS and antennas clean; DRC one Metal3 minimum-area sliver at a slice pin (listed miss) | top-signoff |
+| top static IR drop | 1.0% at most | 0.09% (VDD), 0.10% (VSS) | top-base-signoff |
+| top DRC, LVS, antennas | clean | LVS, antennas and the kit's main DRC rules clean; the extra rules not run at the top | top-base-signoff |
 | top utilization | 52% | 40.4% (listed miss) | top-routed |
 | die aspect ratio | about 2.5:1 | 2.13:1, 3041 x 1429 um (listed miss) | top-routed |
 | channels between slices (um) | 40 at most | 20.16 | top-routed |
 | scan chains, shift through every chain | all | 2 of 2 (slice), 8 of 8 (top) | `scan_flush.sh`, `scan_flush_top.sh` |
 | control outputs known after reset, four-state | all | 3 of 3 runs | `xcheck.sh` |
-| flat timing across both levels | met | setup -1.960, and -0.559 on a scan input into a slice; hold -0.0005 (listed miss) | `flat_timing.sh`, top-signoff |
+| flat timing across both levels | met | setup -1.960, and -0.559 on a scan input into a slice; hold -0.0005 (listed miss) | `flat_timing.sh`, top-base-signoff |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | `signoff --only mutants` at the top |
 | coverage, lines and branches | 90% | passed | `signoff --only coverage` at the top, in CI |
 
@@ -118,6 +130,7 @@ minutes, most of it the mutation check.
 | `make slice-route`, `slice-fill`, `slice-final`, `slice-views`, `slice-scan`, `slice-picture` | slice routing, GDS, hand-off views, scan flush, pictures |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt` | top flow stages; scan is stitched in placement |
 | `make top-route`, `top-fill`, `top-final`, `top-views`, `top-picture` | top routing, GDS, hand-off views, pictures |
+| `make top-eco` | the repair stage on the routed top, as flow variant `eco` (not used by sign-off; `runs/top_eco.rst`) |
 | `make views` | the hand-off views of both levels under `build/views/` |
 | `make signoff` | both levels from a clean checkout, then `signoff run` at each level and the project's own checks (`scripts/signoff_all.sh`) |
 | `make top-floorplan-check`, `top-early` | the top's floorplan check and early sign-off run |
