@@ -21,6 +21,7 @@ top-signoff            tcspc_top    final  -1.960     -6.79  -0.0005   0      1 
 top-repair-margins     tcspc_top    final  -0.94      -2.33  n/a       0      n/a   486,622      top_repair_margins.rst
 top-base-signoff       tcspc_top    final  -1.960     -6.79  -0.0005   0      0     486,110      top_base_signoff.rst
 top-eco                tcspc_top    final  -1.400     -130.8 +0.038    0      n/a   n/a          top_eco.rst
+top-eco-signoff        tcspc_top    final  -0.161     -0.49  met       0      0     n/a          top_eco.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the

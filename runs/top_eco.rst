@@ -46,14 +46,49 @@ about a quarter lower.
 Try 5 is the stage as it stands (``flow/tcspc_top/eco.tcl``). It takes the
 worst setup slack from -1.960 to -1.400 ns and clears the hold miss, but it
 spreads the setup misses (TNS -6.8 to -130.8 ns) and leaves the enables of the
-register file's clock gates over the slew limit: routing every net again along
-the flow's guides gives other wires than the flow's, and sized cells that do
-not fit where they stood move in legalisation while their neighbours stay
-locked. Which of the two weighs more was not measured. The stage therefore
+register file's clock gates over the slew limit. Placement is not the cause:
+against variant ``base``, legalisation moved 20 cells, by 16 um at most
+(median 1.2 um), and the total wire length fell by 0.6% (2.964 to 2.945 m).
+Routing every net again along the flow's guides gives other wires than the
+flow's, and the sized state's +0.066 ns before routing was read on the old
+wires. Which nets changed most was not traced. The stage therefore
 does not close the top, and sign-off, the views and the project's checks read
 the flow's result (variant ``base``). Logs of tries 4 and 5 were kept outside
 the repository.
 
-Reading of the results: OpenRCX with the corners' capacitance factors at the
-end of the stage, in the stage's own session; no sign-off run was made on
-variant ``eco``.
+Reading of the results in the table: OpenRCX with the corners' capacitance
+factors at the end of the stage, in the stage's own session.
+
+Sign-off's reading of try 5
+---------------------------
+
+``signoff run signoff/tcspc_top.toml -D variant=eco -j 6 --out
+build/signoff/tcspc_top_eco`` (not recorded, started 12:58) reads the same
+layout far better than the stage's own session did, and finds a defect that
+the stage made:
+
+=====================================  ===================  ===================
+check (slow corner unless named)       variant base         variant eco, try 5
+=====================================  ===================  ===================
+setup, func (ns)                       -1.960, 18 endpoints -0.161, 4 endpoints
+total negative setup slack (ns)        -6.79                -0.49
+hold, fast corner (ns)                 -0.000458            met
+pins over the slew limit               64                   0
+pins over the capacitance limit        70                   3
+pins over the fanout limit             4                    1 (shift mode)
+clock slew, typical (ps)               431 on 52 pins       422 on 52 pins
+routing                                pass                 FAIL: Min_Area on
+                                                            8,222 Metal2,
+                                                            1,215 Metal3 and
+                                                            435 Metal4 wires
+LVS, antennas, main DRC rules          pass                 pass
+=====================================  ===================  ===================
+
+The worst setup path of try 5 runs from ``g_channel[3].u_queue.head_request[2]``
+to ``g_channel[29].u_queue.bin_above[18]``. The routing failure is the stage's:
+it wrote its database after its closing extraction, and extract_parasitics
+drops the router's minimum-area patches from the wires. The stage now writes
+the database first; it has not been run again since that change, so variant
+``eco`` as built lacks the patches and is not used. Why the stage's own
+closing session read -1.400 ns where sign-off reads -0.161 ns on the same
+wires was not traced.

@@ -250,7 +250,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before the extraction, which drops the router's minimum-area
+# patches from the wires: written after it, the result broke Min_Area on 9,872 wires
+# (sign-off's routing check on try 5 of runs/top_eco.rst).
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 eco_extract after
 eco_report after
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -36,10 +36,13 @@ without ending. The slice's runs include them; the top's own logic has not been
 checked against them.
 
 A repair stage on the routed top (`make top-eco`, `runs/top_eco.rst`) sizes
-drivers up on extracted wires and routes the top again; it takes the worst
-setup slack from -1.960 to -1.400 ns and clears the hold miss, but spreads the
-setup misses, so it does not close the top and sign-off reads the flow's
-result. The project's own checks were run on both levels' routed layouts one
+drivers up on extracted wires and routes the top again. Sign-off reads its
+layout at -0.161 ns of setup on 4 endpoints, hold met, no slew miss and 3
+capacitance misses (run `top-eco-signoff`), but that layout lost the router's
+minimum-area patches, because the stage wrote its database after its closing
+extraction, and fails the routing check on 9,872 wires. The stage now writes
+the database first and has not been run again, so sign-off, the views and the
+project's checks read the flow's result. The project's own checks were run on both levels' routed layouts one
 by one. `make signoff` rebuilds both levels and runs the sign-off command and
 all of these checks, and has not been run whole from a clean checkout.
 
