@@ -124,8 +124,9 @@ needs. It runs the model tests, the unit benches, the four-state reset check,
 `signoff run --only lock,design,bench,mutants,coverage` at the top and
 `lock,design,bench` at the slice, the slice flow through placement with its
 floorplan check and `signoff run --early`, and the top's synthesis with
-`signoff run --early`. A fresh clone gave 10 passed, 0 failed in about 100
-minutes, most of it the mutation check.
+`signoff run --early`. A fresh clone of commit c379f8f, run through `.ci/run`
+with an empty HOME, gave 10 passed, 0 failed in 87 minutes, most of it the
+mutation check.
 
 | target | does |
 |---|---|
