@@ -38,3 +38,9 @@ name = "tclk"
 modes = ["func"]
 period_ns = 12.5
 uncertainty_ns = [0.05, 0.375]
+
+# outline at RTL freeze: the slice at 52% utilization measured 758,205 um2
+# (run slice-final-signoff); a change of shape keeps that area
+[[goal]]
+figure = "die_area_um2"
+max = 760000

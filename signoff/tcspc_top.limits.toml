@@ -106,3 +106,9 @@ min = 0.99
 [[goal]]
 figure = "bench_page_drain_cycles"
 max = 2048
+
+# outline at RTL freeze: four slices of at most 760,000 um2, the 250 x 250 um keep-out,
+# the top's 486,110 um2 of cells (run top-base-signoff) at 52%, and the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 4090000
