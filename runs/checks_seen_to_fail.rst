@@ -15,6 +15,9 @@ check                                     bad input                             
 ``scripts/check_floorplan.py``            a missing database                                 ``FAIL input``, exit 1
 ``scripts/check_floorplan_top.py``        a cell moved into the keep-out, ``u_slice1``       three checks failed, exit 1; a missing file, exit 1
                                           mirrored, ``tdc_valid[3]`` moved to the south
+``scripts/check_floorplan_top.py``        the placed top of the first outline (run           ``FAIL aspect: ... 2.128:1``, ``FAIL slice pins:
+                                          top-routed), aspect and slice-pin checks           278 slice pins above the keep-out``, ``FAIL
+                                                                                             utilization: 37.4%``, exit 1
 flow, constraint check at floorplan       a misspelt port in either SDC of the slice         the floorplan stage stopped (FLW-0901)
 flow, grid check                          the Metal4 to Metal5 connection removed            stopped on PSM-0069
 flow, supply-pin check                    a clock gate left off ``global_connect``           stopped (FLW-0911); found during development

@@ -350,7 +350,7 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("config")
     parser.add_argument("--utilization", type=float, default=52.0)
-    parser.add_argument("--tolerance", type=float, default=3.0)
+    parser.add_argument("--tolerance", type=float, default=1.0)
     arguments = parser.parse_args()
 
     for path in (arguments.odb, arguments.config):

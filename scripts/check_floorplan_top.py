@@ -17,6 +17,7 @@ SLICE_COUNT = 4
 KEEP_OUT_UM = 250.0
 STRIP_MIN_UM = 260.0
 CHANNEL_MAX_UM = 40.0
+ASPECT_RANGE = (2.4, 2.6)
 TDC_PINS = re.compile(r"^(tdc_valid|tdc_time|tdc_dither)\[(\d+)\]$")
 TDC_WIDTHS = {"tdc_valid": 1, "tdc_time": 12, "tdc_dither": 8}
 SOUTH_PINS = re.compile(r"^(ro_data\[\d+\]|ro_valid|ro_last|ro_line|ro_ready|mark_pixel|mark_line|link_rst_n)$")
@@ -116,6 +117,36 @@ def check_slice_row(block):
     if problems:
         return False, f"{len(problems)} problems: {'; '.join(problems[:6])}"
     return True, detail
+
+
+def check_aspect(block):
+    die = block.getDieArea()
+    ratio = die.dx() / die.dy()
+    low, high = ASPECT_RANGE
+    detail = (f"die {microns(block, die.dx()):.2f} x {microns(block, die.dy()):.2f} um, {ratio:.3f}:1, "
+              f"{microns(block, die.dx()) * microns(block, die.dy()):.0f} um2, target {low:g} to {high:g}")
+    return low <= ratio <= high, detail
+
+
+def check_slice_pins(block):
+    left, _, right, _ = keep_out_of(block)
+    above = []
+    count = 0
+    east = None
+    for inst in slices_of(block):
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            box = iterm.getBBox()
+            count += 1
+            east = box.xMax() if east is None else max(east, box.xMax())
+            if box.xMin() < right and left < box.xMax():
+                above.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    if count == 0:
+        raise Unreadable("no slice pins found")
+    if above:
+        return False, f"{len(above)} slice pins above the keep-out, first {', '.join(above[:4])}"
+    return True, f"none of {count} slice pins above the keep-out, the nearest {microns(block, left - east):.1f} um west of it"
 
 
 def wire_boxes(wire):
@@ -224,7 +255,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("odb")
     parser.add_argument("--utilization", type=float, default=52.0)
-    parser.add_argument("--tolerance", type=float, default=3.0)
+    parser.add_argument("--tolerance", type=float, default=1.0)
     arguments = parser.parse_args()
 
     if not os.path.isfile(arguments.odb):
@@ -241,6 +272,8 @@ def main():
     checks = [
         ("utilization", lambda: check_utilization(block, arguments.utilization, arguments.tolerance)),
         ("slice row", lambda: check_slice_row(block)),
+        ("aspect", lambda: check_aspect(block)),
+        ("slice pins", lambda: check_slice_pins(block)),
         ("keep-out", lambda: check_keep_out(block)),
         ("pin sides", lambda: check_pin_sides(block)),
     ]
