@@ -48,15 +48,18 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 
 # floorplan
-# The height is set by the SRAM column: four macros of 219.77 um, two page-unit channels of
-# 59.95 um, one halo between the pairs and a base of two rows, on the 3.78 um row grid. The
-# core width gives 52% of the placed cell area (202,092 um2) over the core less the SRAMs.
-export SLICE_WIDTH = 740.16
-export SLICE_HEIGHT = 1024.38
-export SRAM_CHANNEL_HEIGHT = 59.95
+# The height is set by the SRAM column: four macros of 219.77 um, two page-unit channels,
+# one halo between the pairs and a base of two rows, on the 3.78 um row grid. The channels
+# are as narrow as the outline allows (37.27 um once the origins snap to rows), and the page
+# units spill west of the column where they need room. The width gives 52% of the placed
+# cell area (202,092 um2) over the core less the SRAMs, inside the 760,000 um2 of die that
+# the specification allows.
+export SLICE_WIDTH = 775.20
+export SLICE_HEIGHT = 979.02
+export SRAM_CHANNEL_HEIGHT = 36.00
 export SRAM_HALO = 5.04
-# The clock and reset pins at the centre of the south edge lie under the column, and their
-# nets reach the logic through this gap below it.
+# The clock and reset pins at the centre of the south edge lie under the column's west end,
+# and their nets reach the logic through this gap below it.
 export SRAM_COLUMN_BASE = 7.56
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = 4.80 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(SLICE_WIDTH) - 4.80, $(SLICE_HEIGHT) - 3.78 }')

@@ -9,10 +9,10 @@ set core_right [expr {[$core xMax] / double($micron)}]
 global track
 set track 0.48
 
-# The logic strip starts one halo east of the SRAM column on the west edge.
+# The logic strip ends one halo west of the SRAM column on the east edge.
 set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
-set strip_left [expr {$core_left + [$sram getWidth] / double($micron) + $::env(SRAM_HALO)}]
-set strip_width [expr {$core_right - $strip_left}]
+set strip_left $core_left
+set strip_width [expr {$core_right - [$sram getWidth] / double($micron) - $::env(SRAM_HALO) - $strip_left}]
 
 proc bus_bits {name msb lsb} {
     set bits {}
@@ -53,14 +53,14 @@ place_edge_pin hclk Metal4 [expr {$die_centre - 2 * $track}] 0
 place_edge_pin tclk Metal4 [expr {$die_centre + 2 * $track}] 0
 place_edge_pin trst_n Metal4 [expr {$die_centre + 6 * $track}] 0
 
-# The centre lies under the SRAM column, so the other south pins start at the strip. The
-# bank and drain ports come first because their registers feed the column.
-set names [list bk_valid {*}[bus_bits bk_addr 9 0] bk_page]
-lappend names dr_valid {*}[bus_bits dr_addr 9 0] dr_page {*}[bus_bits dr_data 15 0] clear_done
-lappend names {*}[bus_bits ev_valid 7 0] {*}[bus_bits ev_bin 55 0]
-lappend names {*}[bus_bits cfg_enable 7 0] {*}[bus_bits cfg_period 11 0] {*}[bus_bits cfg_scale 15 0]
+# The other south pins run from the west end of the strip, away from the clocks at the
+# centre. The bank and drain ports come last, nearest the column that their registers feed.
+set names [list scan_en test_mode {*}[bus_bits scan_in 1 0] {*}[bus_bits scan_out 1 0]]
 lappend names {*}[bus_bits cfg_shift 95 0]
-lappend names scan_en test_mode {*}[bus_bits scan_in 1 0] {*}[bus_bits scan_out 1 0]
+lappend names {*}[bus_bits cfg_enable 7 0] {*}[bus_bits cfg_period 11 0] {*}[bus_bits cfg_scale 15 0]
+lappend names {*}[bus_bits ev_valid 7 0] {*}[bus_bits ev_bin 55 0]
+lappend names dr_valid {*}[bus_bits dr_addr 9 0] dr_page {*}[bus_bits dr_data 15 0] clear_done
+lappend names bk_valid {*}[bus_bits bk_addr 9 0] bk_page
 place_pin_row $names [expr {$strip_left + 4 * $track}] [expr {2 * $track}] 0
 
 # every port placed
