@@ -49,9 +49,9 @@ Losses
 
 The table was made by ``python3 model/cycle_model.py`` with its defaults:
 1,000,000 ``hclk`` cycles in one run for each workload and depth, seed 1. It
-took 151 s on one core. Each run offered about 3,200,000 events (3,199,996
-in the rotation and random runs, 3,199,178 in the Poisson run at depth 2).
-The loss is the fraction of offered events that were dropped.
+took about two minutes on one core. Each run offered about 3,200,000 events
+(3,199,996 in the rotation and random runs, 3,199,178 in the Poisson run at
+depth 2). The loss is the fraction of offered events that were dropped.
 
 =====  ==============  ===========  ===============  ============  ================
 depth  random dropped  random loss  poisson dropped  poisson loss  rotation dropped
@@ -68,6 +68,28 @@ more than one of its events, so it does not bound ``QUEUE_DEPTH`` from below.
 The script exits with status 1 if the rotation workload drops an event. The
 random and Poisson losses are reported, not required. Figures below about
 ten drops rest on a single seed and give only the order of magnitude.
+
+``QUEUE_DEPTH`` is 2, so the losses at depths 2 and 4 were measured again
+over ten times as many cycles by ``python3 model/cycle_model.py --replicas 10
+--seed 2``. It runs ten independent copies of every workload and depth for
+1,000,000 ``hclk`` cycles each, all drawn from seed 2, and took 11 minutes on
+one core. Each workload offered about 32,000,000 events (31,999,960 in the
+rotation and random runs, 31,995,064 in the Poisson run at depth 2).
+
+=====  ==============  ===========  ===============  ============  ================
+depth  random dropped  random loss  poisson dropped  poisson loss  rotation dropped
+=====  ==============  ===========  ===============  ============  ================
+2      5,955           1.9e-04      964,434          3.0e-02       0
+3      559             1.7e-05      253,464          7.9e-03       0
+4      55              1.7e-06      73,404           2.3e-03       0
+5      6               1.9e-07      22,492           7.0e-04       0
+6      0               0            7,488            2.3e-04       0
+=====  ==============  ===========  ===============  ============  ================
+
+The Specification gives the losses at depth 2 from this run. The random loss
+of the single run above is 2.1e-4 and that of the ten runs 1.9e-4. The drops
+come in bursts, when several channels hit one bank together, so a single run
+of 10^6 cycles varies by more than its count of drops alone would suggest.
 
 What the model leaves out
 -------------------------

@@ -130,7 +130,24 @@ addresses, so P4 only selects and increments.
 
 Each bank takes one increment per ``hclk`` cycle. Traffic spread over channels
 and bins uses all four banks, while traffic aimed at one bank is limited to
-one event per cycle. The queues absorb short bursts.
+one event per cycle. The queues absorb short bursts. At 3.2 events per
+``hclk`` cycle the losses with ``QUEUE_DEPTH`` 2 are these.
+
+========  ===============================================  ===========  ===========================
+workload  arrivals                                         bins         events lost
+========  ===============================================  ===========  ===========================
+rotation  4.8 per ``tclk`` cycle, channels in rotation     in rotation  none
+random    4.8 per ``tclk`` cycle, channels in rotation     random       1.9e-4, about 1.5 in a
+                                                                        21 us pixel
+poisson   each channel with probability 0.15 in each       random       3.0e-2
+          ``tclk`` cycle
+========  ===============================================  ===========  ===========================
+
+The losses are a property of the chosen depth. Bursts that meet in one bank
+overflow a queue of two entries, and at depth 4 the same traffic would lose
+1.7e-6 and 2.3e-3. They are counted in ``DROP_COUNT``, reported and not
+required. The figures come from ten runs of the cycle model of 10^6 ``hclk``
+cycles each, named in the Cycle model document.
 
 Front end
 ---------
@@ -246,9 +263,14 @@ unit               instances  function
 
 An event is dropped when its queue holds ``QUEUE_DEPTH`` entries at the start
 of the cycle. A pop in the same cycle does not make room. ``QUEUE_DEPTH`` is a
-parameter of ``tcspc_top`` between 2 and 6, 4 by default. It is set after the
-first synthesis to bring the top nearest its planned size, but not below the
-depth at which the workload run drops nothing.
+parameter of ``tcspc_top`` that may take any value from 2 to 6, and it is 2.
+The sizing rule takes the depth in that range that brings the top nearest its
+planned size of 15,000 cells. Synthesized by Yosys onto the kit's cells, with
+the slices as black boxes, the top's own logic comes to 15,453 cells at depth
+2 and 17,233 at depth 4, so the rule gives 2. The rotation workload of the
+testbench drops nothing at any depth and sets no lower bound. The losses that
+depth 2 gives under random traffic are stated with the throughput in section
+Data flow and latency.
 
 The configuration words of the register file are clocked through
 ``clock_gate`` wrappers, one for each word, enabled by a write to that word.
@@ -470,12 +492,11 @@ die is 1,429 um tall, a ratio of 2.13:1. The ratio stays below 2.5:1 because
 the SRAM column sets the slice height, the utilization sets the slice width
 and the routing sets the strip. It is listed as a miss in ``signoff/pending``.
 
-The top's logic synthesized to 22,519 cells at ``QUEUE_DEPTH`` 4 in the flow
-(17,246 in a plain Yosys count, 15,252 at depth 2). With its buffers, clock
-tree and antenna diodes it takes 0.48 mm2 after global routing. The strip of
-378 um leaves 1.20 mm2 beside the keep-out, so the top runs at 40.3%, a miss
-listed in ``signoff/pending`` as the plan expected, although for the routing
-and not for the keep-out alone.
+The top's logic synthesized to 22,519 cells at ``QUEUE_DEPTH`` 4 in the flow.
+With its buffers, clock tree and antenna diodes it takes 0.48 mm2 after global
+routing. The strip of 378 um leaves 1.20 mm2 beside the keep-out, so the top
+runs at 40.3%, a miss listed in ``signoff/pending`` as the plan expected,
+although for the routing and not for the keep-out alone.
 
 Utilization is measured as standard-cell area over core area less macros,
 slices and keep-out. It is held at 52% at both levels.
@@ -542,8 +563,9 @@ Verification
 The Python reference model (``model/tcspc_model.py``) follows the Interface
 document. The cycle model of the queues and allocators
 (``model/cycle_model.py``) gives the losses for random-bin and Poisson traffic
-at each queue depth, over at least 10^6 cycles. These losses are reported in
-the Cycle model document and are not required.
+at each queue depth, over at least 10^6 cycles. The losses at the chosen depth
+are given in section Data flow and latency, and those of every depth in the
+Cycle model document.
 
 The page protocol and the increment pipeline are model-checked in Murphi
 (``formal/page_protocol.m`` and ``formal/increment_pipeline.m``, run by
