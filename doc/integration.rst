@@ -7,8 +7,145 @@ Poerava-TCSPC is handed to chip integration as the hardened level
 their views are delivered together. The ports and their behaviour are given in
 the Interface document, and the design in the Specification.
 
-Views
+The figures that come from the layout are held in ``integration_tables.rst``,
+which ``scripts/integration_tables.py`` writes from the hand-off views, the
+top's final DEF, the scan chain listings and the clock report. That file names
+each input with its checksum and is written again whenever the layout changes.
+
+Outline and keep-out
+--------------------
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+The four slices stand in a row along the north edge, and the top's own logic
+fills the strip below them. The south-east corner holds the keep-out for the
+process and temperature monitor whose readings the TDC calibration uses. In
+the layout the keep-out is blocked for placement and on every routing layer,
+and it contains no cell, pin, wire or supply strap of the block. The monitor
+is placed there at chip level and reached from the south and east edges.
+
+Pins
+----
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+The TDC pins lie on the north edge in channel order from channel 0 at the
+west. The 21 pins of a channel (``tdc_valid``, 12 bits of ``tdc_time`` and 8
+bits of ``tdc_dither``) stand together, and the eight channels of each slice
+lie above that slice. The span of each channel follows.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin channels
+   :end-before: .. end channels
+
+The order of pins within a group is set by the pin placement script and is
+given exactly by the LEF abstract.
+
+Power
 -----
+
+.. include:: integration_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The supply nets are ``VDD`` and ``VSS``. The supply pins of the hand-off are
+the horizontal TopMetal2 stripes of ``tcspc_top``. The stripes beside the
+keep-out stop at its west edge. TopMetal2 is the top metal of the kit, so no
+chip strap can cross the block above it. The chip grid must join every stripe
+of both nets on TopMetal2 at its ends, with straps or a ring along the west and
+east edges of the block, and the stripes that stop at the keep-out from the
+west. Inside the block the top joins the slices on their vertical TopMetal1
+straps, and each slice joins the SRAM supplies ``VDD!`` and ``VDDARRAY!`` to
+``VDD``.
+
+The static IR drop limit of 3% per rail is counted from the TopMetal2 pins
+and is shared between the levels, 2.0% in the slice and 1.0% at the top. The
+drop of the chip grid up to those pins lies outside this limit. The power
+figure of sign-off uses the activity of the workload run.
+
+Clocks
+------
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+Every clock enters on the west edge. ``hclk`` and ``tclk`` must come from one
+synthesizer with their rising edges together at the pins every 25 ns. The
+constraints define both with no offset at the ports. An offset between them
+at the pins moves each transfer between the two domains by that amount,
+against setup in one direction and hold in the other, and it adds to the
+0.5 ns matching between the two clocks that the specification sets inside the
+block. ``oclk`` and ``rclk`` may have any phase and may drift against the
+others. In shift mode all four clock ports carry the tester clock with one
+waveform.
+
+The insertion delay from each clock pin is given twice. The model figures are
+the minimum and maximum clock tree paths of the timing model of each corner,
+which a chip timer reads. The register figures are the earliest and latest
+arrival at any register of the top or of a slice, from the clock report on the
+sign-off parasitics. The chip's clock tree must bring its own registers on
+each interface to the block's arrival of that clock, since the port budgets
+below count from the mean arrival of the clock at the block's registers.
+
+Reset sequencing
+----------------
+
+1. All four clocks must run when ``rst_n`` rises. All registers are cleared
+   asynchronously while ``rst_n`` is low, so the clocks may be stopped
+   during the reset.
+2. ``rst_n`` may rise at any ``hclk`` phase. The block aligns the release of
+   ``hclk`` and ``tclk`` on a common edge itself and reports the result in
+   ``STATUS.phase_ok``.
+3. The first accesses after the release wait as the Interface document,
+   section Resets, states. TDC conversions are ignored until the pages are
+   clear, and ring frames start no earlier than the edge given there.
+4. ``link_rst_n`` and ``ring_rst_n`` may be applied alone at any time, with
+   the effects given in the same section.
+5. A marker that is high when ``rst_n`` rises is not taken as an edge.
+
+In ``test_mode`` all internal resets follow ``rst_n`` directly.
+
+Port budgets
+------------
+
+.. include:: integration_tables.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
+
+The budgets are those of the delivered constraints, ``tcspc_top.sdc`` for the
+functional mode and ``tcspc_top_shift.sdc`` for scan shift. A maximum is the
+time that the chip may spend outside the block on that path, counted from the
+clock edge at the block's registers. Asynchronous inputs pass two-flop
+synchronizers or reset synchronizers inside the block, so the chip need not
+time them. Their bound is that of the path inside the block from the pin to
+the synchronizer, one period of the clock that samples it. In the functional
+mode the scan ports carry no data and get the partition budget of the clock
+of their chain.
+
+Scan
+----
+
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+Every flip-flop is a scan flip-flop. The eight chains of the top each enter
+one slice chain (chain 0 of a slice on ``hclk``, chain 1 on ``tclk``), leave
+it through a lock-up latch and run on through a share of the top's own
+registers, changing clock only through a further lock-up latch. A lock-up
+latch (``sg13g2_dllrq_1``) is open while its clock is low and is clocked by
+the launching side. Every chain ends on an ``hclk`` register. Shift runs with
+``scan_en`` and ``test_mode`` at 1 and the 40 ns tester clock on all four
+clock ports, and the tester holds ``rst_n`` high during shift, because every
+reset follows it in ``test_mode``.
+
+Views and corners
+-----------------
 
 ``make views`` writes the views of each level under ``build/views/LEVEL/``,
 where LEVEL is ``tcspc_slice`` or ``tcspc_top``. They are built from the
@@ -21,8 +158,6 @@ layout                 ``LEVEL.gds``                    full layout with the SRA
                                                         The top includes the slice layout.
 abstract               ``LEVEL.lef``                    outline, pins, supply straps and obstructions
 timing model           ``LEVEL_CORNER.lib``             one Liberty file for each corner
-                                                        (CORNER is ``slow``, ``typ`` or ``fast``:
-                                                        1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C)
 netlist                ``LEVEL.v``                      final netlist. The top instantiates
                                                         ``tcspc_slice`` as a module.
 parasitics             ``LEVEL_CORNER.spef``            one SPEF file for each corner. The top file holds
@@ -30,99 +165,39 @@ parasitics             ``LEVEL_CORNER.spef``            one SPEF file for each c
                                                         for each instance.
 constraints            ``LEVEL.sdc``,                   functional and scan shift modes
                        ``LEVEL_shift.sdc``
-hold-fix summary       ``LEVEL_hold.rpt``               hold buffers for each corner, by path class
-                                                        (cross-domain, macro, scan, other), written by
-                                                        ``scripts/hold_buffers.sh`` in ``make signoff``
+scan chains            ``tcspc_slice_scan_chains.txt``  the slice's two chains in shift order
+hold-fix summary       Hold-fix summary document        hold buffers of each level, corner and mode by
+                                                        path class
 =====================  ===============================  =================================================
 
+.. include:: integration_tables.rst
+   :start-after: .. begin corners
+   :end-before: .. end corners
+
 Each Liberty file is written from the routed database in a session with one
-corner loaded, and from constraints with no driving cell on the clock ports, so
-that its arcs hold only the delays of the block. The netlists instantiate the
-SRAM macros of the kit by name, and their models come from the kit.
+corner loaded, so that its arcs hold the delays of that corner alone. The
+netlists instantiate the SRAM macros of the kit by name, and their models come
+from the kit. The kit's only fast SRAM model is characterised at -55 C,
+against -40 C for the standard cells, and the fast corner of the slice uses
+it.
 
-Pins
-----
+What was not checked
+--------------------
 
-The pins of ``tcspc_top`` lie on three edges. The external delays are given
-against the rising edge of the clock at the pin. Each port is timed with a
-``sg13g2_buf_4`` driver and a 10 fF load.
+The top is not signed off. Its open items stand in ``signoff/pending`` with
+their figures and causes, and the hand-off views are those of the flow's
+routed layout.
 
-=====  ========================================================  ============  =================
-edge   pins                                                      clock         external delay
-=====  ========================================================  ============  =================
-north  ``tdc_valid``, ``tdc_time`` in, ``tdc_dither`` out,       ``tclk``      5.0 ns in and out
-       in channel order from channel 0 at the west, the pins
-       of a channel together, eight channels above each slice
-south  ``ro_data``, ``ro_valid``, ``ro_last``, ``ro_line`` out,  ``oclk``      5.0 ns out
-       west of the keep-out
-south  ``ro_ready`` in, beside the other readout pins            ``oclk``      4.5 ns in
-south  ``mark_pixel``, ``mark_line``, ``link_rst_n``             asynchronous
-west   ``hclk``, ``tclk``, ``oclk``, ``rclk``
-west   ``rst_n``, ``ring_rst_n``                                 asynchronous
-west   ``ring_in`` in, ``ring_out`` out                          ``rclk``      22 ns in and out
-west   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``     shift mode
-=====  ========================================================  ============  =================
+The kit's extra DRC rules are not run at the top. Two of their decks (the
+front-end rules and the latch-up distances) ran on the whole die for nearly
+three hours without ending. The slice's sign-off runs include them and pass,
+and the kit's main rules run over the whole die, so only the top's own logic
+in the strip has not been checked against the extra rules.
 
-A slice has its TDC pins on the north edge in the same channel order and all
-other pins on the south edge. Its ``hclk`` and ``tclk`` pins are at the centre of
-the south edge with the resets beside them. The order of pins within a group
-is set by the pin placement script and can be read from the LEF abstract.
+The abstract is written with its obstructions over the whole outline on every
+layer. Where the outline table says that they cover the keep-out, a chip
+placement of the monitor there will be reported as an overlap, although the
+layout leaves the corner empty.
 
-Clocks
-------
-
-``hclk`` and ``tclk`` must come from one synthesizer with their rising edges
-together at the pins every 25 ns. The constraints define both with no offset
-at the ports. An offset between them at the pins moves each transfer between
-the two domains by that amount, against setup in one direction and hold in the
-other, and it adds to the matching between the two clocks that the
-Specification sets in section Timing targets. ``oclk`` and ``rclk`` may have
-any phase and may drift against the others. In shift mode all four clock
-ports carry the tester clock with one waveform.
-
-Reset sequencing
-----------------
-
-1. All four clocks must run when ``rst_n`` rises. All registers are cleared
-   asynchronously while ``rst_n`` is low, so the clocks may be stopped
-   during the reset.
-2. ``rst_n`` may rise at any ``hclk`` phase. The block aligns the release of
-   ``hclk`` and ``tclk`` itself and reports the result in
-   ``STATUS.phase_ok``.
-3. The first accesses after the release wait as the Interface document,
-   section Resets, states. TDC conversions are ignored until the pages are
-   clear, and ring frames start no earlier than the edge given there.
-4. ``link_rst_n`` and ``ring_rst_n`` may be applied alone at any time, with
-   the effects given in the same section.
-
-In ``test_mode`` all internal resets follow ``rst_n`` directly.
-
-Keep-out
---------
-
-The south-east corner of ``tcspc_top`` holds a keep-out of 250 x 250 um for
-the process and temperature monitor whose readings the TDC calibration uses.
-The keep-out contains no cell, pin, wire or supply strap of the block, so the
-monitor can be placed there at chip level and reached from the south and east
-edges.
-
-Power
------
-
-The supply nets are ``VDD`` and ``VSS``. The slice brings them out on vertical
-TopMetal1 straps, where the top joins them. The top brings them out on
-horizontal TopMetal2 straps across the die, outside the keep-out, and these
-are the supply pins of the hand-off. The SRAM supplies ``VDD!`` and
-``VDDARRAY!`` are joined to ``VDD`` inside the slice.
-
-The static IR drop limit per rail is counted from the TopMetal2 pins of the
-top and is shared between the two levels as the Specification sets out in
-section Power and clock structure. The drop of the chip grid up to those pins
-lies outside this limit. The power figure of
-sign-off uses the activity of the workload run.
-
-Sign-off status
----------------
-
-The sign-off figures of both levels, with each target that is not yet met and
-its cause, are kept in the README and in ``runs/``.
+The chip grid, the monitor and the wiring from the chip to the pins are
+outside the block, and their timing, drop and checks belong to the chip.

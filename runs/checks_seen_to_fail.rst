@@ -51,4 +51,14 @@ model tests                               13 planted faults in copies of the mod
                                           missing SPEF; a top netlist with a syntax error    missing``; ``did not finish``, FAIL each
 ``scripts/scan_flush_top.sh``             chain lengths 3 and 5 listed one off; the scan     ``6 passed, 2 failed`` each, exit 1; a missing
                                           data of one flop each in chains 0 and 2 swapped    netlist, ``0 passed, 8 failed``
+``scripts/hold_fix.py``                   the slice's records with the flow logs of a later  ``340 hold cells in the database against 343 in
+                                          run; the top's report with its database digest     the flow logs``; ``has changed since the records
+                                          changed; a slack replaced by text; the top alone;  ... were taken``; ``unparsed line``; ``no records
+                                          a report without a digest                          of tcspc_slice``; ``gives no digest``, exit 1 each,
+                                                                                             nothing written
+``scripts/integration_tables.py``         the top's views less ``tcspc_top_fast.lib``;       ``no ...tcspc_top_fast.lib``; ``unparsed line``;
+                                          a clock report with a figure replaced by text;     ``chain 3 ... ends on rclk, not on hclk``; ``no
+                                          chain 3's second lock-up latch removed from the    max_clock_tree_path rise on hclk``, exit 1 each,
+                                          listing; a timing model without its maximum clock  nothing written
+                                          tree paths
 ========================================  =================================================  ===================================================

@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import hashlib
 import math
 import os
 import re
@@ -93,6 +94,18 @@ def logged_insertions(folders, database):
     return counts
 
 
+def file_digest(path):
+    """SHA-256 of a file, so that a summary can tell which database a report read."""
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as data:
+            for block in iter(lambda: data.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    return digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
@@ -106,6 +119,7 @@ def main():
     lines = [f"hold_buffers {arguments.level}", f"database {arguments.database}"]
     failures = []
     try:
+        lines.append(f"database_sha256 {file_digest(arguments.database)}")
         sessions = {}
         for entry in arguments.records:
             corner, mode, path = entry.split(":", 2)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: scripts/hold_buffers.sh tcspc_slice|tcspc_top [--odb FILE] [--spef DIR | --estimate] [--logs DIR[:DIR]]
-#        [--corners "slow typ fast"] [--bar PERCENT] [--out DIR]
+#        [--corners "slow typ fast"] [--bar PERCENT] [--jobs N] [--out DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,6 +26,7 @@ spef_dir=build/signoff/$level/parasitics
 logs=build/$level/logs/ihp-sg13g2/$level/base
 [ "$variant" = base ] || logs=$logs:build/$level/logs/ihp-sg13g2/$level/$variant
 corners="slow typ fast"
+jobs=4
 out=build/clock_checks/$level
 
 while [ $# -gt 0 ]; do
@@ -39,6 +40,11 @@ while [ $# -gt 0 ]; do
             [[ ${2:-} =~ ^[0-9]+(\.[0-9]+)?$ ]] || usage "--bar needs a percentage"
             awk -v value="$2" -v limit="$bar" 'BEGIN { exit !(value <= limit) }' || usage "--bar $2 would relax the bar of $bar%"
             bar=$2
+            shift 2
+            ;;
+        --jobs)
+            [[ ${2:-} =~ ^[1-9][0-9]*$ ]] || usage "--jobs needs a count"
+            jobs=$2
             shift 2
             ;;
         --out) out=${2:?}; shift 2 ;;
@@ -96,7 +102,7 @@ for corner in $corners; do
     fi
 done
 
-# one openroad session a corner and mode, four at a time
+# one openroad session a corner and mode, $jobs at a time
 sessions=()
 running=0
 for corner in $corners; do
@@ -104,7 +110,7 @@ for corner in $corners; do
     for mode in func shift; do
         records=$out/hold_${name}_$mode.tsv
         rm -f "$records" "$out/hold_${name}_$mode.status"
-        if [ "$running" -ge 4 ]; then
+        if [ "$running" -ge "$jobs" ]; then
             wait -n
             running=$((running - 1))
         fi
