@@ -166,8 +166,9 @@ parasitics             ``LEVEL_CORNER.spef``            one SPEF file for each c
 constraints            ``LEVEL.sdc``,                   functional and scan shift modes
                        ``LEVEL_shift.sdc``
 scan chains            ``tcspc_slice_scan_chains.txt``  the slice's two chains in shift order
-hold-fix summary       Hold-fix summary document        hold buffers of each level, corner and mode by
-                                                        path class
+hold-fix summary       ``doc/hold_fix.rst``             hold buffers of each level, corner and mode by
+                                                        path class, written by ``scripts/hold_fix.py``
+                                                        from the records of ``scripts/hold_buffers.sh``
 =====================  ===============================  =================================================
 
 .. include:: integration_tables.rst

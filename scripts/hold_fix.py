@@ -160,8 +160,9 @@ def level_section(data):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folders", nargs="+", help="the --out folder of scripts/hold_buffers.sh, one a level")
-    parser.add_argument("--out", required=True, help="the summary to write, such as doc/hold_fix.rst")
+    parser.add_argument("folders", nargs="*", default=[f"build/clock_checks/{level}" for level in LEVELS],
+                        help="the --out folder of scripts/hold_buffers.sh, one a level")
+    parser.add_argument("--out", default="doc/hold_fix.rst")
     arguments = parser.parse_args()
 
     try:
