@@ -8,7 +8,7 @@ import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from hold_buffers import CLASSES, Unreadable, file_digest, read_records  # noqa: E402
+from hold_buffers import Unreadable, file_digest, read_records  # noqa: E402
 
 LEVELS = ("tcspc_slice", "tcspc_top")
 BARS = {"tcspc_slice": 8.0, "tcspc_top": 10.0}
