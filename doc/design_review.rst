@@ -5,8 +5,11 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows 1 to 20
 come from that review and rows 21 to 24 from a second review of the plan.
 Row 25 is a change of the floorplan that the first placement forced. It was
-found by a run, not by a review, and has not had an independent review. The
-fixes are part of the Specification. A bench run is named by its plusarg.
+found by a run, not by a review. The revision that followed the first full
+pass moved the SRAM column again, split the register file, set the queue depth
+and changed the repair of the drain address. It had one independent review
+before its RTL was written, and rows 26 to 29 are its findings. The fixes are
+part of the Specification. A bench run is named by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +215,49 @@ fixes are part of the Specification. A bench run is named by its plusarg.
        listed as a miss in ``signoff/pending``.
      - ``scripts/check_floorplan.py`` (orientation, utilization, pin sides),
        runs ``slice_two_columns`` and ``slice_one_column``
+   * - 26
+     - At a strip of about 270 um, slice 3 starts 535 um west of the
+       keep-out's west edge, so 117 of its south pins (``cfg_shift``,
+       ``cfg_scale`` and scan) stand over the keep-out. Their wires can only
+       turn west through the 22 um band above it, which holds about 80 tracks.
+     - serious
+     - The SRAM column is placed on the east edge of the slice, with the logic
+       and the south pins in its west part. The pins of slice 3 then end about
+       300 um west of the keep-out.
+     - ``scripts/check_floorplan_top.py`` (fails when a slice pin lies above
+       the keep-out), top global route at the derived strip with no overflow
+   * - 27
+     - With the CHANNEL word split between the section beside the slice
+       (shift) and the section beside the queues (windows), a write of shift
+       4,000 at period 4,000 is refused by the first and taken by the second.
+       A read then returns the new windows with the old shift, and
+       ``cfg_error`` is never set.
+     - serious
+     - The ring master checks the shift once, against its own copy of the
+       period, and sends the accept bit with the write to both halves of the
+       word. A refused write sets ``STATUS.cfg_error`` by a pulse to the
+       section that holds it.
+     - ``test=config`` (refused CHANNEL writes read back whole, ``cfg_error``
+       set and cleared)
+   * - 28
+     - The rotation workload drops nothing at any depth, so the rule that the
+       depth must not fall below a loss-free workload never bounds it. In the
+       cycle model random bins lose 2.1e-4 of events at depth 2 (about 1.7
+       events in a 21 us pixel) and 2.5e-6 at depth 4, and Poisson arrivals
+       lose 3.0e-2 and 2.2e-3.
+     - serious
+     - The depth is 2, the value of the accepted range 2 to 6 nearest the
+       planned size of the top. The losses at that depth are given with the
+       throughput figures as a known weakness.
+     - loss table of ``model/cycle_model.py``, README
+   * - 29
+     - A register per slice on the drain address leaves the 2.3 mm net from
+       ``drain_ctrl`` to slice 0 in place with its 800 fF. The extra stage
+       also pairs the valid of each FIFO entry with the data of the previous
+       address.
+     - serious
+     - The drain address, valid and page keep one source, and the top is
+       repaired with the slice's slew and capacitance margins and a maximum
+       wire length. A register per slice is added only if timing needs it,
+       and the drain pipeline is then recounted.
+     - top sign-off electrical checks, ``test=drain``
