@@ -1,5 +1,5 @@
 module tcspc_top #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic         hclk,
   input  logic         tclk,
