@@ -13,6 +13,9 @@
     "rtl/clock_reset.sv",
     "rtl/ring_node.sv",
     "rtl/register_file.sv",
+    "rtl/slice_registers.sv",
+    "rtl/queue_registers.sv",
+    "rtl/page_registers.sv",
     "rtl/ring_master.sv",
     "rtl/channel_queue.sv",
     "rtl/round_robin32.sv",

@@ -7,20 +7,15 @@ module ring_master (
   input  logic         scan_en,
   input  logic         ring_in,
   output logic         ring_out,
-  input  logic         phase_ok,
-  input  logic         clear_done,
-  input  logic         filling_page,
-  input  logic         drain_busy,
-  input  logic         overrun_pulse,
-  input  logic         abort_pulse,
-  input  logic [31:0]  drop_pulse,
-  output logic [31:0]  cfg_enable,
-  output logic [383:0] cfg_shift,
-  output logic [223:0] cfg_window_low,
-  output logic [223:0] cfg_window_high,
-  output logic [63:0]  cfg_bank_map,
-  output logic [11:0]  cfg_period,
-  output logic [15:0]  cfg_scale
+  output logic         bus_write,
+  output logic         bus_read,
+  output logic [9:0]   bus_address,
+  output logic [31:0]  bus_data,
+  output logic         bus_accept,
+  output logic         reject_pulse,
+  input  logic [127:0] slice_return,
+  input  logic [31:0]  queue_return,
+  input  logic [31:0]  page_return
 );
 
   logic request;
@@ -54,20 +49,15 @@ module ring_master (
     .request_data(request_data),
     .acknowledge(acknowledge),
     .response_data(response_data),
-    .phase_ok(phase_ok),
-    .clear_done(clear_done),
-    .filling_page(filling_page),
-    .drain_busy(drain_busy),
-    .overrun_pulse(overrun_pulse),
-    .abort_pulse(abort_pulse),
-    .drop_pulse(drop_pulse),
-    .cfg_enable(cfg_enable),
-    .cfg_shift(cfg_shift),
-    .cfg_window_low(cfg_window_low),
-    .cfg_window_high(cfg_window_high),
-    .cfg_bank_map(cfg_bank_map),
-    .cfg_period(cfg_period),
-    .cfg_scale(cfg_scale)
+    .bus_write(bus_write),
+    .bus_read(bus_read),
+    .bus_address(bus_address),
+    .bus_data(bus_data),
+    .bus_accept(bus_accept),
+    .reject_pulse(reject_pulse),
+    .slice_return(slice_return),
+    .queue_return(queue_return),
+    .page_return(page_return)
   );
 
 endmodule

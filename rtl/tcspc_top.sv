@@ -40,8 +40,18 @@ module tcspc_top #(
   logic [223:0]     cfg_window_low;
   logic [223:0]     cfg_window_high;
   logic [63:0]      cfg_bank_map;
-  logic [11:0]      cfg_period;
-  logic [15:0]      cfg_scale;
+  logic [47:0]      cfg_period;
+  logic [63:0]      cfg_scale;
+
+  logic             bus_write;
+  logic             bus_read;
+  logic [9:0]       bus_address;
+  logic [31:0]      bus_data;
+  logic             bus_accept;
+  logic             reject_pulse;
+  logic [127:0]     slice_return;
+  logic [31:0]      queue_return;
+  logic [31:0]      page_return;
 
   logic [31:0]      ev_valid;
   logic [223:0]     ev_bin;
@@ -122,20 +132,123 @@ module tcspc_top #(
     .scan_en         (scan_en),
     .ring_in         (ring_in),
     .ring_out        (ring_out),
-    .phase_ok        (phase_ok),
-    .clear_done      (clear_all),
-    .filling_page    (fill_page),
-    .drain_busy      (drain_busy),
-    .overrun_pulse   (overrun_pulse),
-    .abort_pulse     (abort_pulse),
+    .bus_write       (bus_write),
+    .bus_read        (bus_read),
+    .bus_address     (bus_address),
+    .bus_data        (bus_data),
+    .bus_accept      (bus_accept),
+    .reject_pulse    (reject_pulse),
+    .slice_return    (slice_return),
+    .queue_return    (queue_return),
+    .page_return     (page_return)
+  );
+
+  // register sections beside the slices
+  slice_registers #(
+    .SLICE (0)
+  ) u_slice_registers0 (
+    .hclk        (hclk),
+    .hrst_n      (hrst_n),
+    .scan_en     (scan_en),
+    .bus_write   (bus_write),
+    .bus_read    (bus_read),
+    .bus_address (bus_address),
+    .bus_data    (bus_data),
+    .bus_accept  (bus_accept),
+    .cfg_enable  (cfg_enable[7:0]),
+    .cfg_shift   (cfg_shift[95:0]),
+    .cfg_period  (cfg_period[11:0]),
+    .cfg_scale   (cfg_scale[15:0]),
+    .read_return (slice_return[31:0])
+  );
+
+  slice_registers #(
+    .SLICE (1)
+  ) u_slice_registers1 (
+    .hclk        (hclk),
+    .hrst_n      (hrst_n),
+    .scan_en     (scan_en),
+    .bus_write   (bus_write),
+    .bus_read    (bus_read),
+    .bus_address (bus_address),
+    .bus_data    (bus_data),
+    .bus_accept  (bus_accept),
+    .cfg_enable  (cfg_enable[15:8]),
+    .cfg_shift   (cfg_shift[191:96]),
+    .cfg_period  (cfg_period[23:12]),
+    .cfg_scale   (cfg_scale[31:16]),
+    .read_return (slice_return[63:32])
+  );
+
+  slice_registers #(
+    .SLICE (2)
+  ) u_slice_registers2 (
+    .hclk        (hclk),
+    .hrst_n      (hrst_n),
+    .scan_en     (scan_en),
+    .bus_write   (bus_write),
+    .bus_read    (bus_read),
+    .bus_address (bus_address),
+    .bus_data    (bus_data),
+    .bus_accept  (bus_accept),
+    .cfg_enable  (cfg_enable[23:16]),
+    .cfg_shift   (cfg_shift[287:192]),
+    .cfg_period  (cfg_period[35:24]),
+    .cfg_scale   (cfg_scale[47:32]),
+    .read_return (slice_return[95:64])
+  );
+
+  slice_registers #(
+    .SLICE (3)
+  ) u_slice_registers3 (
+    .hclk        (hclk),
+    .hrst_n      (hrst_n),
+    .scan_en     (scan_en),
+    .bus_write   (bus_write),
+    .bus_read    (bus_read),
+    .bus_address (bus_address),
+    .bus_data    (bus_data),
+    .bus_accept  (bus_accept),
+    .cfg_enable  (cfg_enable[31:24]),
+    .cfg_shift   (cfg_shift[383:288]),
+    .cfg_period  (cfg_period[47:36]),
+    .cfg_scale   (cfg_scale[63:48]),
+    .read_return (slice_return[127:96])
+  );
+
+  // register sections beside the queues and page control
+  queue_registers u_queue_registers (
+    .hclk            (hclk),
+    .hrst_n          (hrst_n),
+    .scan_en         (scan_en),
+    .bus_write       (bus_write),
+    .bus_read        (bus_read),
+    .bus_address     (bus_address),
+    .bus_data        (bus_data),
+    .bus_accept      (bus_accept),
     .drop_pulse      (drop_pulse),
-    .cfg_enable      (cfg_enable),
-    .cfg_shift       (cfg_shift),
     .cfg_window_low  (cfg_window_low),
     .cfg_window_high (cfg_window_high),
-    .cfg_bank_map    (cfg_bank_map),
-    .cfg_period      (cfg_period),
-    .cfg_scale       (cfg_scale)
+    .read_return     (queue_return)
+  );
+
+  page_registers u_page_registers (
+    .hclk          (hclk),
+    .hrst_n        (hrst_n),
+    .scan_en       (scan_en),
+    .bus_write     (bus_write),
+    .bus_read      (bus_read),
+    .bus_address   (bus_address),
+    .bus_data      (bus_data),
+    .reject_pulse  (reject_pulse),
+    .phase_ok      (phase_ok),
+    .clear_done    (clear_all),
+    .filling_page  (fill_page),
+    .drain_busy    (drain_busy),
+    .overrun_pulse (overrun_pulse),
+    .abort_pulse   (abort_pulse),
+    .cfg_bank_map  (cfg_bank_map),
+    .read_return   (page_return)
   );
 
   // slices
@@ -151,8 +264,8 @@ module tcspc_top #(
     .ev_bin     (ev_bin[55:0]),
     .cfg_enable (cfg_enable[7:0]),
     .cfg_shift  (cfg_shift[95:0]),
-    .cfg_period (cfg_period),
-    .cfg_scale  (cfg_scale),
+    .cfg_period (cfg_period[11:0]),
+    .cfg_scale  (cfg_scale[15:0]),
     .bk_valid   (bk_valid[0]),
     .bk_addr    (bk_addr[0]),
     .bk_page    (bk_page[0]),
@@ -179,8 +292,8 @@ module tcspc_top #(
     .ev_bin     (ev_bin[111:56]),
     .cfg_enable (cfg_enable[15:8]),
     .cfg_shift  (cfg_shift[191:96]),
-    .cfg_period (cfg_period),
-    .cfg_scale  (cfg_scale),
+    .cfg_period (cfg_period[23:12]),
+    .cfg_scale  (cfg_scale[31:16]),
     .bk_valid   (bk_valid[1]),
     .bk_addr    (bk_addr[1]),
     .bk_page    (bk_page[1]),
@@ -207,8 +320,8 @@ module tcspc_top #(
     .ev_bin     (ev_bin[167:112]),
     .cfg_enable (cfg_enable[23:16]),
     .cfg_shift  (cfg_shift[287:192]),
-    .cfg_period (cfg_period),
-    .cfg_scale  (cfg_scale),
+    .cfg_period (cfg_period[35:24]),
+    .cfg_scale  (cfg_scale[47:32]),
     .bk_valid   (bk_valid[2]),
     .bk_addr    (bk_addr[2]),
     .bk_page    (bk_page[2]),
@@ -235,8 +348,8 @@ module tcspc_top #(
     .ev_bin     (ev_bin[223:168]),
     .cfg_enable (cfg_enable[31:24]),
     .cfg_shift  (cfg_shift[383:288]),
-    .cfg_period (cfg_period),
-    .cfg_scale  (cfg_scale),
+    .cfg_period (cfg_period[47:36]),
+    .cfg_scale  (cfg_scale[63:48]),
     .bk_valid   (bk_valid[3]),
     .bk_addr    (bk_addr[3]),
     .bk_page    (bk_page[3]),
