@@ -119,14 +119,39 @@ the project's sign-off. `make model` also needs rumur (Debian package).
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the model tests, the unit benches, the four-state reset check,
-`signoff run --only lock,design,bench,mutants,coverage` at the top and
-`lock,design,bench` at the slice, the slice flow through placement with its
-floorplan check and `signoff run --early`, and the top's synthesis with
-`signoff run --early`. A fresh clone of commit c379f8f, run through `.ci/run`
-with an empty HOME, gave 10 passed, 0 failed in 87 minutes, most of it the
-mutation check.
+The test command is `make ci`, which `.ci/run` calls after installing whatever
+it lacks of make, pytest and numpy. Its steps run in three lanes side by side,
+each step with its own log in `build/ci/`. The function lane holds four
+`signoff run` calls of their own: `lock,design,bench` at the top, `coverage`
+and `mutants` at the top, and `lock,design,bench` at the slice. The flow lane
+takes the slice through placement, then runs its floorplan check and
+`signoff run --early` on it, the top's synthesis on the placed slice's views
+and `signoff run --early` on the top's netlist. The test lane runs the model
+tests, the unit benches and the four-state reset check. Every step runs even
+after another has failed, and a step that never ends counts as failed.
+`CI_JOBS` (15 by default) gives the cores that the function checks share, and
+the flow adds its own eight threads during placement. Each function check
+compiles its own Verilator build of the top's bench, and about 25 minutes of
+every build go to the one C++ file that holds the bench's main process, so
+these builds set the length of CI. A fresh clone of commit c52f6e4, run
+through `.ci/run` with an empty HOME and `CI_JOBS=8` on a machine shared with
+other flow runs, gave 12 passed, 0 failed in 34 minutes.
+
+| step | lane | seconds |
+|---|---|---|
+| `top-mutants` | function | 2060 |
+| `top-coverage` | function | 1875 |
+| `slice-function` | function | 1741 |
+| `top-function` | function | 1735 |
+| `slice-place` | flow | 359 |
+| `slice-floorplan-check` | flow | 2 |
+| `slice-early` | flow | 25 |
+| `top-synth` | flow | 133 |
+| `top-early` | flow | 46 |
+| `model-tests` | test | 15 |
+| `unit-benches` | test | 116 |
+| `reset-xcheck` | test | 46 |
+| whole run | | 2060 |
 
 | target | does |
 |---|---|
