@@ -61,4 +61,9 @@ model tests                               13 planted faults in copies of the mod
                                           chain 3's second lock-up latch removed from the    max_clock_tree_path rise on hclk``, exit 1 each,
                                           listing; a timing model without its maximum clock  nothing written
                                           tree paths
+``+test=config`` of ``tb/tcspc_tb.sv``    a copy of ``queue_registers.sv`` whose windows     ``rejected write of 5a1e0fa0 to CHANNEL 12
+                                          ignore the accept bit, so a refused CHANNEL        changed the windows from 9..101 to 30..90``,
+                                          write still takes its windows                      26 errors, BENCH FAIL
+``tb/unit/ring_master_tb.sv``             a copy of ``ring_node.sv`` in which a ring reset   ``FAIL CHANNEL 0 outputs after a ring reset in
+                                          clears the request's address and data              phase 2: 00000000, expected 630504d2``, exit 1
 ========================================  =================================================  ===================================================
