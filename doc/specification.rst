@@ -242,24 +242,28 @@ register and stays high until the next reset.
 Top units
 ---------
 
-=================  =========  ===========================================================
-unit               instances  function
-=================  =========  ===========================================================
-``clock_reset``    1          reset synchronizers of the four domains, common-edge release
-                              of ``hclk`` and ``tclk``, link reset sequence, ``phase_ok``,
-                              ``test_mode`` bypass
-``ring_master``    1          ring node on ``rclk``, four-phase handshake into ``hclk``,
-                              register file, ``OVERRUN``, ``ABORT`` and ``DROP_COUNT``
-``channel_queue``  32         window check, FIFO of ``QUEUE_DEPTH`` 7-bit bins, drop pulse
-``bank_alloc``     4          requests with the map copy of the filling page, 32-input
-                              round-robin arbiter, crossbar register with the page bit
-``page_ctrl``      1          marker synchronizers, swap, held marker, line flag, map copy
-                              per page, overrun pulse, drain start
-``drain_ctrl``     1          read-and-clear sweep, credit, reorder into beats, abort count
-                              and discard after a link reset
-``drain_fifo``     1          asynchronous FIFO from ``hclk`` to ``oclk``
-``readout``        1          ``ro_*`` stream on ``oclk``
-=================  =========  ===========================================================
+===================  =========  ===========================================================
+unit                 instances  function
+===================  =========  ===========================================================
+``clock_reset``      1          reset synchronizers of the four domains, common-edge release
+                                of ``hclk`` and ``tclk``, link reset sequence, ``phase_ok``,
+                                ``test_mode`` bypass
+``ring_master``      1          ring node on ``rclk``, four-phase handshake into ``hclk``,
+                                register access, CHANNEL check, write bus
+``slice_registers``  4          shifts and enables of one slice, copy of ``TIMEBASE``
+``queue_registers``  1          windows and ``DROP_COUNT``
+``page_registers``   1          ``BANK_MAP0``, ``BANK_MAP1``, ``STATUS``, ``OVERRUN`` and
+                                ``ABORT``
+``channel_queue``    32         window check, FIFO of ``QUEUE_DEPTH`` 7-bit bins, drop pulse
+``bank_alloc``       4          requests with the map copy of the filling page, 32-input
+                                round-robin arbiter, crossbar register with the page bit
+``page_ctrl``        1          marker synchronizers, swap, held marker, line flag, map copy
+                                per page, overrun pulse, drain start
+``drain_ctrl``       1          read-and-clear sweep, credit, reorder into beats, abort count
+                                and discard after a link reset
+``drain_fifo``       1          asynchronous FIFO from ``hclk`` to ``oclk``
+``readout``          1          ``ro_*`` stream on ``oclk``
+===================  =========  ===========================================================
 
 An event is dropped when its queue holds ``QUEUE_DEPTH`` entries at the start
 of the cycle. A pop in the same cycle does not make room. ``QUEUE_DEPTH`` is a
@@ -272,11 +276,60 @@ testbench drops nothing at any depth and sets no lower bound. The losses that
 depth 2 gives under random traffic are stated with the throughput in section
 Data flow and latency.
 
-The configuration words of the register file are clocked through
-``clock_gate`` wrappers, one for each word, enabled by a write to that word.
-The counters take one-cycle pulses from ``page_ctrl``, ``drain_ctrl`` and the
+Register file
+~~~~~~~~~~~~~
+
+The registers are held in sections beside the logic that uses them, and the
+ring master reaches them over a write bus and a read return. The master
+(``register_file``, instance ``u_ring_master.u_registers``) synchronizes the
+request of the ring node, captures it, checks CHANNEL writes and drives the
+bus. It holds no register of the map other than its own copy of the
+``TIMEBASE`` period.
+
+=====================  =======================================  ==================================
+section                instance                                 words
+=====================  =======================================  ==================================
+``slice_registers``    ``u_slice_registers0`` to                CHANNEL shift and ``ENABLE`` bit
+                       ``u_slice_registers3``, beside slice n   of channels 8n to 8n+7, a copy of
+                                                                ``TIMEBASE``
+``queue_registers``    ``u_queue_registers``, beside the        CHANNEL windows, ``DROP_COUNT``
+                       queues
+``page_registers``     ``u_page_registers``, beside             ``BANK_MAP0``, ``BANK_MAP1``,
+                       ``page_ctrl``                            ``STATUS``, ``OVERRUN``, ``ABORT``
+=====================  =======================================  ==================================
+
+The master registers the bus on ``hclk``. It carries a write strobe, a read
+strobe, the address, the data and an accept bit, which is set when the shift
+field is below the master's period copy. The copy is loaded by every
+``TIMEBASE`` write. Both halves of a CHANNEL word load only with the accept
+bit, so a rejected write changes neither. The master then sends a one-cycle
+pulse to the page section, which sets ``STATUS.cfg_error``.
+
+Each section registers the bus into a write enable for each of its words and a
+data register. Every configuration word is clocked through its own
+``clock_gate``, enabled from that write enable, and loads from the data
+register, so the gate and its registers sit together in the section. The
+counters take one-cycle pulses from ``page_ctrl``, ``drain_ctrl`` and the
 queues. A pulse in the cycle of a clearing write is lost, because the clear
-wins.
+wins. On a read strobe each section registers the addressed word into its read
+return, or 0 when the word is not its own. Only slice section 0 returns
+``TIMEBASE``. The master ORs the six returns into the response.
+
+An access takes a fixed schedule of ``hclk`` edges, counted from the edge at
+which the request leaves its synchronizer.
+
+====  ===============================================================
+edge  step
+====  ===============================================================
+1     address, write bit and data captured
+2     write bus, accept bit and ``cfg_error`` pulse registered
+3     sections register write enables, data and read address
+4     words and counters written, read returns registered
+5     acknowledge raised, read value in the response
+====  ===============================================================
+
+A written word is therefore in place one cycle before the acknowledge rises,
+and so before the first bit of the response.
 
 Page swap and drain
 -------------------
