@@ -89,6 +89,56 @@ hold fixing at the fast corner, the SRAM clock pins arrive late against their
 address and data registers, and the scan chains cross four domains and the
 slice boundaries.
 
+Flat and hierarchical timing
+----------------------------
+
+The top is signed off with each slice read from its timing model, the Liberty
+view that the slice's views stage writes from the routed slice at each corner.
+``scripts/flat_timing.sh`` times the top a second time flat, with every slice
+from its own netlist and parasitics, and compares the two readings through
+each port group (one port or bus) of each slice instance, for setup and hold
+in both modes at every corner.
+
+The model's clock-to-output arcs come from ``write_timing_model``. Its setup
+and hold arcs are timed again by the views stage, because ``write_timing_model``
+times each input from an ideal edge and without the derates. Each input is
+timed at the seven slews of the cell library's own axis (0.0186 to 2.5074 ns),
+with the 5% derates in place, and each check is written as a table over the
+slew at the input pin. The clock pins are timed from an edge of 0.1 ns, the
+slew that the top's tree delivers to them at the slow corner.
+
+Two readings of one path agree within 0.040 ns. The margin is the sum of two
+bounds:
+
+=================================================  ==========  ===============================================
+source                                             bound       derivation
+=================================================  ==========  ===============================================
+interpolation of a check table between slews       0.015 ns    the first cell behind a pin interpolates its
+                                                               own table on the same axis, so only the wire to
+                                                               it and the later stages differ (11 ps setup and
+                                                               14 ps hold on ``scan_in[0]``)
+slew at a clock pin against the 0.1 ns assumed     0.018 ns    0.04 ns of slew on the first clock buffer,
+                                                               0.45 ns per ns at the slow corner
+=================================================  ==========  ===============================================
+
+The following differences exceed the margin. Each is a property of the
+readings, not of a path, and the check reports them until they are removed.
+
+- A clock-to-output arc holds one delay, the late one, for both analyses, so
+  hold from a slice output reads up to 0.053 ns better in the top's reading
+  (``dr_data``, ``ev_bin``).
+- A port budget counts from the mean clock arrival at the registers. The top's
+  sign-off counts its own registers only, and flat timing counts the slices'
+  too. On ``tclk``, whose registers are nearly all in the slices, the two means
+  differ by about 0.14 ns, which moves every ``tdc_*`` path and the ``tclk``
+  scan inputs by that much.
+- The model is written from the functional constraints. In shift mode the
+  resets ``hrst_n`` and ``trst_n`` take the ``test_mode`` bypass, which is
+  0.94 ns longer, so the top's reading of these paths is optimistic by that
+  much against about 25 ns of slack.
+- Hold on ``scan_in[0]`` of ``u_slice0`` reads 0.07 to 0.10 ns worse in the
+  top's reading at every corner. The cause has not been found.
+
 Data flow and latency
 ---------------------
 

@@ -6,8 +6,9 @@ cd "$(dirname "$0")/.."
 
 usage() {
     cat >&2 <<'EOF'
-usage: scripts/flat_timing.sh [--slice DIR] [--top DIR] [--top-netlist FILE] [--corners LIST]
-                              [--modes LIST] [--paths N] [--max-unannotated N] [--jobs N] [--work DIR]
+usage: scripts/flat_timing.sh [--slice DIR] [--top DIR] [--top-netlist FILE] [--models DIR] [--corners LIST]
+                              [--modes LIST] [--paths N] [--max-unannotated N] [--margin NS] [--jobs N]
+                              [--work DIR]
 EOF
     exit 2
 }
@@ -15,11 +16,14 @@ EOF
 slice_dir=build/signoff/tcspc_slice
 top_dir=build/signoff/tcspc_top
 top_netlist=""
+models=""
 all_corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 corners=$all_corners
 modes=""
 paths=3
 max_unannotated=5
+# the specification's margin between flat and hierarchical slack at a slice port
+margin=0.040
 jobs=4
 work=build/flat_timing
 while [ $# -gt 0 ]; do
@@ -28,10 +32,12 @@ while [ $# -gt 0 ]; do
         --slice) slice_dir=$2 ;;
         --top) top_dir=$2 ;;
         --top-netlist) top_netlist=$2 ;;
+        --models) models=$2 ;;
         --corners) corners=$2 ;;
         --modes) modes=$2 ;;
         --paths) paths=$2 ;;
         --max-unannotated) max_unannotated=$2 ;;
+        --margin) margin=$2 ;;
         --jobs) jobs=$2 ;;
         --work) work=$2 ;;
         *) usage ;;
@@ -50,7 +56,7 @@ need() {
     done
 }
 
-for tool in sta jq python3 timeout; do
+for tool in sta openroad jq python3 timeout; do
     command -v $tool > /dev/null || missing+=("tool $tool")
 done
 
@@ -67,6 +73,10 @@ else
     top_netlist=$top_dir/layout/final.v
 fi
 need "$top_netlist"
+
+# The hierarchical reading needs the top's database, which only a sign-off folder holds.
+top_database=$top_dir/layout/final.odb
+need "$top_database"
 
 # parasitics
 for corner in $corners; do
@@ -88,6 +98,21 @@ for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]:
 for mode in $modes; do
     [ -n "${mode_sdc[$mode]:-}" ] || missing+=("mode $mode in signoff/tcspc_top.toml")
     need ${mode_sdc[$mode]:-}
+done
+
+# the slice's timing models, as the top's sign-off reads them unless another folder is named
+declare -A model
+for corner in $corners; do
+    role=$(python3 -c 'import sys; print({"slow": "slow", "typ": "typical", "fast": "fast"}[sys.argv[1].split("_")[0]])' "$corner")
+    if [ -n "$models" ]; then
+        model[$corner]=$models/tcspc_slice_${role%ical}.lib
+    else
+        model[$corner]=$(python3 -c 'import sys, tomllib
+for macro in tomllib.load(open(sys.argv[1], "rb")).get("macro", []):
+    if macro["name"] == "tcspc_slice":
+        print(macro["lib"][sys.argv[2]])' signoff/tcspc_top.toml "$role")
+    fi
+    need "${model[$corner]:-timing model of tcspc_slice at $corner}"
 done
 
 # cell and SRAM views
@@ -143,15 +168,25 @@ for corner in $corners; do
         mkdir -p "$session"
         rm -f "$session/result.tsv"
         sessions+=("$mode $corner")
-        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
-            wait -n
+        for reading in flat hier; do
+            out=$session
+            timer="sta -no_splash -no_init -threads 1 -exit"
+            if [ $reading = hier ]; then
+                out=$session/hier
+                timer="openroad -no_splash -no_init -threads 1 -exit"
+            fi
+            mkdir -p "$out"
+            rm -f "$out/result.tsv" "$out/groups.tsv"
+            while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+                wait -n
+            done
+            FLAT_READING=$reading FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_OUT=$out FLAT_PATHS=$paths \
+            FLAT_LIBERTY="${liberty[$corner]}" FLAT_SDC="${mode_sdc[$mode]}" \
+            FLAT_SLICE_NETLIST=$slice_netlist FLAT_SLICE_MODEL=${model[$corner]} FLAT_TOP_NETLIST=$top_netlist \
+            FLAT_TOP_DATABASE=$top_database FLAT_SLICE_SPEF=$slice_dir/parasitics/$corner.spef \
+            FLAT_TOP_SPEF=$([ $signed_top = 1 ] && echo "$top_dir/parasitics/$corner.spef") \
+                timeout 3600 $timer scripts/flat_timing.tcl > "$out/session.log" 2>&1 &
         done
-        FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_OUT=$session FLAT_PATHS=$paths \
-        FLAT_LIBERTY="${liberty[$corner]}" FLAT_SDC="${mode_sdc[$mode]}" \
-        FLAT_SLICE_NETLIST=$slice_netlist FLAT_TOP_NETLIST=$top_netlist \
-        FLAT_SLICE_SPEF=$slice_dir/parasitics/$corner.spef \
-        FLAT_TOP_SPEF=$([ $signed_top = 1 ] && echo "$top_dir/parasitics/$corner.spef") \
-            timeout 3600 sta -no_splash -no_init -threads 1 -exit scripts/flat_timing.tcl > "$session/session.log" 2>&1 &
     done
 done
 wait
@@ -187,10 +222,12 @@ for entry in "${sessions[@]}"; do
     session=$work/${mode}_$corner
     echo
     cat "$session/summary.txt" 2>/dev/null
-    if [ "$(value "$session" complete)" != 1 ]; then
-        problems+=("$mode $corner did not finish (see $session/session.log)")
-        tail -n 5 "$session/session.log"
-    fi
+    for out in "$session" "$session/hier"; do
+        if [ "$(value "$out" complete)" != 1 ]; then
+            problems+=("$mode $corner did not finish (see $out/session.log)")
+            tail -n 5 "$out/session.log"
+        fi
+    done
 done
 
 # comparison
@@ -242,6 +279,47 @@ for entry in "${sessions[@]}"; do
         fi
     done
 done
+
+# slice ports, flat against hierarchical
+# Each group's worst setup and hold slack through the slice's ports, in the flat reading and
+# in the top's reading of the slice's timing model. The table keeps, for each group and check,
+# the session with the largest difference; every row is in boundary.tsv.
+boundary=$work/boundary.tsv
+: > "$boundary"
+for entry in "${sessions[@]}"; do
+    read -r mode corner <<< "$entry"
+    session=$work/${mode}_$corner
+    [ "$(value "$session" complete)" = 1 ] && [ "$(value "$session/hier" complete)" = 1 ] || continue
+    if [ ! -s "$session/groups.tsv" ] || [ ! -s "$session/hier/groups.tsv" ]; then
+        problems+=("$mode $corner: no slack through the slice ports")
+        continue
+    fi
+    awk -F '\t' -v OFS='\t' -v mode="$mode" -v corner="$corner" '
+        FNR == NR { hier[$1 OFS $2] = $3; next }
+        { key = $1 OFS $2; print mode, corner, $1, $2, $3, (key in hier) ? hier[key] : "-", $4, $5; delete hier[key] }
+        END { for (key in hier) { split(key, part, OFS); print mode, corner, part[1], part[2], "-", hier[key], "-", "-" } }
+    ' "$session/hier/groups.tsv" "$session/groups.tsv" >> "$boundary"
+done
+echo
+echo "slack in ns through the slice ports, flat against the top's reading of the slice model,"
+echo "the session with the largest difference of each port group (margin $margin ns)"
+printf '%-22s %-5s %-5s %-15s %8s %8s %8s\n' group check mode corner flat hier diff
+awk -F '\t' -v margin="$margin" '
+    {
+        key = $3 " " $4
+        size = ($5 == "-" || $6 == "-") ? 1e9 : ($5 > $6 ? $5 - $6 : $6 - $5)
+        if (!(key in worst) || size > worst[key]) {
+            worst[key] = size
+            text = size == 1e9 ? "-" : sprintf("%+.3f", $5 - $6)
+            row[key] = sprintf("%-22s %-5s %-5s %-15s %8s %8s %8s%s", $3, $4, $1, $2, $5, $6, text, size > margin ? "  over" : "")
+        }
+    }
+    END { for (key in row) print row[key] }' "$boundary" | sort > "$work/boundary.txt"
+cat "$work/boundary.txt"
+over=$(grep -c ' over$' "$work/boundary.txt")
+groups=$(awk -F '\t' '{ print $3, $4 }' "$boundary" | sort -u | wc -l)
+[ "$groups" -gt 0 ] || problems+=("no slice port group compared")
+[ "$over" -eq 0 ] || problems+=("$over of $groups slice port groups differ by more than $margin ns between flat and hierarchical timing")
 
 # verdict
 echo

@@ -2,6 +2,7 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 set paths_per_group $::env(FLAT_PATHS)
+set reading $::env(FLAT_READING)
 set result [open $out/result.tsv w]
 set summary [open $out/summary.txt w]
 
@@ -55,12 +56,20 @@ proc endpoint_line {path_end} {
 }
 
 # libraries and netlists
+# The hierarchical reading takes each slice from its timing model, as the top's sign-off does.
 foreach liberty $::env(FLAT_LIBERTY) {
     read_liberty $liberty
 }
-read_verilog $::env(FLAT_SLICE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design tcspc_top
+# It runs in openroad on the top's database, so that the port budgets, like the sign-off's,
+# take no slice instance for a register.
+if {$reading eq "flat"} {
+    read_verilog $::env(FLAT_SLICE_NETLIST)
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    link_design tcspc_top
+} else {
+    read_liberty $::env(FLAT_SLICE_MODEL)
+    read_db $::env(FLAT_TOP_DATABASE)
+}
 
 # slice instances and unlinked cells
 set slices [get_cells -filter "ref_name == tcspc_slice" *]
@@ -80,10 +89,14 @@ foreach name [lrange $unlinked 0 9] {
 
 proc read_parasitics {} {
     if {$::env(FLAT_TOP_SPEF) ne ""} {
+        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(FLAT_TOP_SPEF)] 1]
         read_spef $::env(FLAT_TOP_SPEF)
+        sta::set_path_divider /
     }
-    foreach slice $::slice_names {
-        read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+    if {$::reading eq "flat"} {
+        foreach slice $::slice_names {
+            read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+        }
     }
 }
 
@@ -110,6 +123,37 @@ sta::set_gated_clk_checks_enabled 1
 # The SDC asks for clock arrivals before its port delays, and the timer then keeps the
 # reduced port nets it had. Read the parasitics again so that its loads are timed.
 read_parasitics
+
+# slack through each port group of each slice instance, in both readings
+# A group is one port or bus of the slice. The clock pins, which carry the names of their
+# clocks, are left out, since every path inside the slice passes them.
+set clock_names [lmap clock [all_clocks] { get_name $clock }]
+set groups [open $out/groups.tsv w]
+foreach slice $slices {
+    set ports [dict create]
+    foreach pin [get_pins -of_objects $slice] {
+        set port [regsub {\[[0-9]+\]$} [get_name $pin] {}]
+        if {$port ni $clock_names} {
+            dict lappend ports $port $pin
+        }
+    }
+    dict for {port pins} $ports {
+        foreach {check side} {setup max hold min} {
+            set path_end [lindex [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+            if {$path_end eq ""} continue
+            set start [get_full_name [get_property $path_end startpoint]]
+            set end [get_full_name [get_property $path_end endpoint]]
+            puts $groups [join [list [get_full_name $slice]/$port $check [ns [get_property $path_end slack]] $start $end] \t]
+        }
+    }
+}
+close $groups
+if {$reading ne "flat"} {
+    record complete 1
+    close $result
+    close $summary
+    exit
+}
 
 # port budgets
 foreach clock [all_clocks] {
