@@ -16,20 +16,41 @@ bench_support=(tb/tcspc_bench_pkg.sv tb/clock_source.sv tb/tdc_model.sv tb/ring_
 # simulator resets through the gated clocks, so they run under Icarus
 icarus_benches=" ring_master_tb clock_reset_tb "
 
-passed=0
-failed=0
+output=${UNIT_OUTPUT:-build/unit}
+
+# the queue loop runs at the top's depth of 2 and at the planned 4
+runs=()
 for bench in tb/unit/*_tb.sv; do
     top=$(basename "$bench" .sv)
-    work=build/unit/$top
+    if [ "$top" = bank_alloc_tb ]; then
+        runs+=("$top:DEPTH=2" "$top:DEPTH=4")
+    else
+        runs+=("$top:")
+    fi
+done
+
+passed=0
+failed=0
+for entry in "${runs[@]}"; do
+    top=${entry%%:*}
+    setting=${entry#*:}
+    bench=tb/unit/$top.sv
+    name=$top
+    [ -n "$setting" ] && name=${top}_${setting/=/}
+    work=$output/$name
     mkdir -p "$work"
     extra=()
     [ "$top" = latency_tb ] && extra=("${bench_support[@]}")
     if [[ "$icarus_benches" == *" $top "* ]]; then
-        build=(iverilog -g2012 -DFUNCTIONAL -s "$top" -o "$work/sim.vvp" "${models[@]}" rtl/*.sv "$bench")
+        parameters=()
+        [ -n "$setting" ] && parameters=(-P "$top.$setting")
+        build=(iverilog -g2012 -DFUNCTIONAL -s "$top" "${parameters[@]}" -o "$work/sim.vvp" "${models[@]}" rtl/*.sv "${extra[@]}" "$bench")
         run=(vvp -n "$work/sim.vvp")
     else
+        parameters=()
+        [ -n "$setting" ] && parameters=(-G"$setting")
         build=(verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
-               --timescale 1ns/1ps -DFUNCTIONAL --top-module "$top" -Mdir "$work/obj"
+               --timescale 1ns/1ps -DFUNCTIONAL --top-module "$top" "${parameters[@]}" -Mdir "$work/obj"
                "${models[@]}" rtl/*.sv "${extra[@]}" "$bench")
         run=("$work/obj/V$top")
     fi
@@ -37,10 +58,10 @@ for bench in tb/unit/*_tb.sv; do
         && timeout 600 "${run[@]}" > "$work/run.log" 2>&1 \
         && grep -v -e '^- ' -e '$finish called' "$work/run.log" | grep -v '^\s*$' | tail -n 1 | grep -q '^PASS'; then
         passed=$((passed + 1))
-        echo "PASS $top"
+        echo "PASS $name"
     else
         failed=$((failed + 1))
-        echo "FAIL $top"
+        echo "FAIL $name"
         tail -n 20 "$work/build.log" "$work/run.log" 2>/dev/null
     fi
 done

@@ -1,4 +1,8 @@
-module tcspc_tb;
+module tcspc_tb #(
+  // The bench may neither read nor override a parameter of the design, so it is given the
+  // queue depth that tcspc_top is built with.
+  parameter int QUEUE_DEPTH = 2
+);
 
   import tcspc_bench_pkg::*;
 
@@ -334,9 +338,12 @@ module tcspc_tb;
   endtask
 
   // heads whose slot has come; a corrected time that this dither code cannot give waits for another code
+  // A late head delays the rest of its channel by as much. Otherwise the waiting conversions would
+  // follow in consecutive slots and overflow a queue of depth 2 while its bank is busy.
   function automatic void plan_directed(ref int fired [$], ref int chosen [$]);
     for (int c = 0; c < CHANNELS; c++) begin
       int time_code;
+      int late;
       if (directed_slot[c].size() == 0 || directed_slot[c][0] > directed_clock) begin
         continue;
       end
@@ -346,8 +353,12 @@ module tcspc_tb;
       end
       fired.push_back(c);
       chosen.push_back(time_code);
+      late = directed_clock - directed_slot[c][0];
       void'(directed_slot[c].pop_front());
       void'(directed_value[c].pop_front());
+      foreach (directed_slot[c][k]) begin
+        directed_slot[c][k] += late;
+      end
     end
     directed_clock++;
   endfunction
@@ -1053,40 +1064,43 @@ module tcspc_tb;
     queue_depth();
   endtask
 
-  // bursts on one bank that fill every queue to 3, to 4 and past it; the bench takes the queue depth
-  // to be 4, the default of tcspc_top, which it cannot read
+  // bursts on one bank that fill every queue to one below its depth, to its depth and past it
   task automatic queue_depth();
     int page;
     int group [CHANNELS];
     int baseline [CHANNELS];
     int start;
     int dropped_total;
+    int burst;
+    int granted_limit;
     longint dropped;
     if (!drops_read) begin
       fail("bench: drop counts not read before the queue bursts");
     end
+    $display("queue depth %0d", QUEUE_DEPTH);
     for (int c = 0; c < CHANNELS; c++) begin
       baseline[c] = drop_expected[c];
       group[c] = c;
     end
     begin_directed(DIRECT_BIN);
 
-    // three per channel in consecutive tclk cycles
+    // one below the depth per channel in consecutive tclk cycles
     for (int c = 0; c < CHANNELS; c++) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < QUEUE_DEPTH - 1; k++) begin
         queue_directed(c, k, bank_bin(c, 0, group[c]++));
       end
     end
 
-    // four per channel, then one every 22 tclk cycles, which is 33 hclk cycles or one more than a
-    // round of 32 grants, so that at some grant of each queue an event arrives in the same cycle;
-    // a queue granted before its fourth event never holds 3 at that grant, so a lone event of
-    // another channel first moves the round-robin start, a different one on each bank
+    // the depth per channel, then one every 22 tclk cycles, which is 33 hclk cycles or one more
+    // than a round of 32 grants, so that at some grant of each queue an event arrives in the same
+    // cycle; a queue granted before its last event of the burst never holds one below the depth
+    // at that grant, so a lone event of another channel first moves the round-robin start, a
+    // different one on each bank
     start = 200;
     for (int bank = 0; bank < 4; bank++) begin
       queue_directed(8 * bank + 3, start - 100, bank_bin(8 * bank + 3, bank, group[8 * bank + 3]++));
       for (int c = 0; c < CHANNELS; c++) begin
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < QUEUE_DEPTH; k++) begin
           queue_directed(c, start + k, bank_bin(c, bank, group[c]++));
         end
         for (int n = 0; n < 36; n++) begin
@@ -1096,12 +1110,13 @@ module tcspc_tb;
       start += 29 + 22 * 36 + 200;
     end
     end_directed(page);
-    check_directed_page(page, "queues filled to 3 and 4");
+    check_directed_page(page, $sformatf("queues filled to %0d and %0d", QUEUE_DEPTH - 1, QUEUE_DEPTH));
 
-    // five per channel
+    // one more than the depth per channel
+    burst = QUEUE_DEPTH + 1;
     begin_directed(DIRECT_BIN);
     for (int c = 0; c < CHANNELS; c++) begin
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < burst; k++) begin
         queue_directed(c, k, bank_bin(c, 0, c + k));
       end
     end
@@ -1113,18 +1128,20 @@ module tcspc_tb;
       extra = drop_expected[c] - baseline[c];
       dropped_total += extra;
       if (extra < 0 || extra > 1) begin
-        fail($sformatf("DROP_COUNT of channel %0d rose by %0d in a burst of five", c, extra));
-      end else if (extra == 1 && directed_bins[c].size() == 5) begin
-        directed_counts[c * BINS + directed_bins[c][4]]--;
+        fail($sformatf("DROP_COUNT of channel %0d rose by %0d in a burst of %0d", c, extra, burst));
+      end else if (extra == 1 && directed_bins[c].size() == burst) begin
+        directed_counts[c * BINS + directed_bins[c][burst - 1]]--;
       end
     end
-    check_directed_page(page, "bursts of five");
+    check_directed_page(page, $sformatf("bursts of %0d", burst));
 
-    // one grant per cycle, and the fifth event arrives 6 cycles after the first, so only the few
-    // queues granted in between can take it; 8 allows a cycle of skew between slices
-    $display("bursts of five: %0d dropped", dropped_total);
-    if (dropped_total < CHANNELS - 8) begin
-      fail($sformatf("%0d of %0d fifth events dropped in a burst of five on one bank", dropped_total, CHANNELS));
+    // one grant per cycle, and the last event of a burst arrives 1.5 cycles per event after the
+    // first, so only the few queues granted in between can take it; two more allow a cycle of
+    // skew between slices
+    granted_limit = (3 * QUEUE_DEPTH + 1) / 2 + 2;
+    $display("bursts of %0d: %0d dropped", burst, dropped_total);
+    if (dropped_total < CHANNELS - granted_limit) begin
+      fail($sformatf("%0d of %0d last events dropped in a burst of %0d on one bank", dropped_total, CHANNELS, burst));
     end
   endtask
 
@@ -1664,6 +1681,7 @@ module tcspc_tb;
   task automatic test_config();
     int page;
     int addresses [$];
+    logic [31:0] data [$];
     start_run(0, '1);
     set_traffic('1, 2, 1, BIN_ROTATE);
     traffic_from_ps = accept_after_ps;
@@ -1723,6 +1741,11 @@ module tcspc_tb;
     write_register(REG_TIMEBASE, timebase(4000));
     wait_pages(40.0);
     pixel(0, page);
+
+    // refused CHANNEL writes during traffic
+    write_register(REG_CHANNEL + 12, channel_setting(1234, 9, 101));
+    rejected_channel_write(12, channel_setting(4000, 30, 90));
+    rejected_channel_write(12, channel_setting(4095, 0, 127));
     wait_cycles(1500);
     traffic_on = 1'b0;
     wait_cycles(100);
@@ -1730,8 +1753,63 @@ module tcspc_tb;
     wait_pages(60.0);
     check_register(REG_STATUS, 1'b1);
 
+    // shifts checked against a period written just before
+    addresses = {REG_TIMEBASE, REG_CHANNEL + 20, REG_TIMEBASE, REG_CHANNEL + 21};
+    data = {timebase(3000), channel_setting(3500, 5, 100), timebase(4000), channel_setting(3500, 6, 110)};
+    write_registers(addresses, data);
+    addresses = {REG_CHANNEL + 20, REG_CHANNEL + 21, REG_TIMEBASE, REG_STATUS};
+    check_registers(addresses, 1'b1);
+    write_register(REG_STATUS, 32'd1 << STATUS_CFG_ERROR);
+    check_register(REG_STATUS, 1'b1);
+
     correction_edges();
     scale_clamp();
+  endtask
+
+  // a CHANNEL write whose shift is not below the period changes neither the shift nor the
+  // windows, and sets cfg_error until a write of its bit clears it
+  task automatic rejected_channel_write(int channel, logic [31:0] data);
+    logic [31:0] previous;
+    int addresses [$];
+    logic [31:0] values [$];
+    bit lost;
+    previous = channel_word(active_config, channel);
+    if (data[11:0] < active_config.period) begin
+      fail("bench: a rejected write needs a shift at or above the period");
+    end
+    write_register(REG_CHANNEL + channel, data);
+
+    // whole word and STATUS
+    addresses = {REG_CHANNEL + channel, REG_STATUS};
+    u_ring.read_burst(addresses, values, lost);
+    if (lost) begin
+      fail("reads after a rejected CHANNEL write lost");
+      return;
+    end
+    if (values[0][11:0] !== previous[11:0]) begin
+      fail($sformatf("rejected write of %08h to CHANNEL %0d changed the shift from %0d to %0d", data, channel, previous[11:0], values[0][11:0]));
+    end
+    if (values[0][31:12] !== previous[31:12]) begin
+      fail($sformatf("rejected write of %08h to CHANNEL %0d changed the windows from %0d..%0d to %0d..%0d", data, channel,
+                     previous[22:16], previous[30:24], values[0][22:16], values[0][30:24]));
+    end
+    if (values[1][STATUS_CFG_ERROR] !== 1'b1) begin
+      fail($sformatf("STATUS reads %08h after a rejected write to CHANNEL %0d, cfg_error not set", values[1], channel));
+    end
+
+    // cleared by a write of its bit
+    write_register(REG_STATUS, 32'd1 << STATUS_CFG_ERROR);
+    u_ring.read_burst(addresses, values, lost);
+    if (lost) begin
+      fail("reads after clearing cfg_error lost");
+      return;
+    end
+    if (values[0] !== previous) begin
+      fail($sformatf("CHANNEL %0d reads %08h after cfg_error was cleared, expected %08h", channel, values[0], previous));
+    end
+    if (values[1][STATUS_CFG_ERROR] !== 1'b0) begin
+      fail($sformatf("STATUS reads %08h after a write of 1 to cfg_error", values[1]));
+    end
   endtask
 
   // corrected times at the edges of the one-step correction on every channel, at periods short

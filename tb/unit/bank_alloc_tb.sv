@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module bank_alloc_tb;
+module bank_alloc_tb #(
+  parameter int DEPTH = 2
+);
 
   logic         hclk = 1'b0;
   logic         hrst_n = 1'b0;
@@ -52,8 +54,6 @@ module bank_alloc_tb;
   end
 
   // allocation loop: queues and allocators together
-  localparam int DEPTH = 4;
-
   logic [31:0]  loop_ev_valid = '0;
   logic [6:0]   loop_ev_bin [32];
   logic [63:0]  map_next = 64'hE4E4_E4E4_E4E4_E4E4;
@@ -458,7 +458,7 @@ module bank_alloc_tb;
       $display("FAIL bank_alloc_tb: %0d errors in %0d cycles", errors, checked_cycles);
       $fatal(1, "FAIL");
     end
-    $display("PASS bank_alloc_tb: %0d cycles", checked_cycles);
+    $display("PASS bank_alloc_tb: %0d cycles, queue depth %0d", checked_cycles, DEPTH);
     $finish;
   end
 
