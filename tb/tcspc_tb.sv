@@ -574,15 +574,20 @@ module tcspc_tb #(
     page = u_score.close_page(moment, line_expected);
   endtask
 
+  // The forked marker loop outlives its task, so its variables are held here: locals of the
+  // task keep Verilator from inlining the bench, whose process then compiles for 25 minutes.
+  int marker_page;
+  int marker_spacing;
+
   task automatic background_markers(int spacing_cycles);
-    int page;
+    marker_spacing = spacing_cycles;
     marker_loop = 1'b1;
     marker_loop_running = 1'b1;
     fork
       begin
         while (marker_loop) begin
-          pixel(0, page);
-          for (int k = 0; k < spacing_cycles && marker_loop; k++) begin
+          pixel(0, marker_page);
+          for (int k = 0; k < marker_spacing && marker_loop; k++) begin
             @(posedge hclk);
           end
         end
