@@ -47,19 +47,22 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 
 export PLATFORM_TCL = $(COMMON_FLOW_DIR)/session.tcl
+# Estimates use the wire model fitted to sign-off extraction (runs/wire_rc_calibration.rst):
+# the platform's model read the long nets of the strip 20% low at the median and Metal5 at
+# less than half, so that repair left misses that only extraction found.
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/wire_rc.tcl
 
 # floorplan
-# The die is the slice row over a strip for the top's logic. The strip's height is set by
-# its horizontal routing, not by utilization or the monitor keep-out: about 1,100 nets cross
-# the middle of the die between the slices' south edges, the queues and the register file,
-# and Metal3 and Metal5 give about 3.6 tracks per micron of height after the router's
-# reserve. At 264.6 um global routing overflowed, and 378 um leaves a quarter in hand.
+# The die is the slice row over a strip for the top's logic. The strip is sized for 52% of
+# the top's placed cell area over the core less the slices and the keep-out, on the row
+# grid, and no lower than the keep-out and one band of rows above it. With the slice's
+# SRAM column on its east edge, every slice's south pins lie west of the keep-out.
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE_LEF))
 SLICE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(SLICE_LEF))
 # Five rows above the slices hold the buffers of the TDC ports between pin and slice,
 # under a pair of TopMetal2 straps that feeds them.
 export SLICE_CHANNEL = 20.16
-STRIP_HEIGHT = 378.00
+STRIP_HEIGHT = 272.16
 export TDC_BAND_HEIGHT = 18.90
 export KEEPOUT_SIZE = 250.00
 CORE_MARGIN_X = 10.08
@@ -87,9 +90,16 @@ export SLICE_SCAN_CHAINS = $(SLICE_VIEW_DIR)/tcspc_slice_scan_chains.txt
 # Cells spread over the whole strip near its utilization. At 0.60 they crowded the middle,
 # where the nets crossing towards the slices then overflowed the horizontal layers.
 export PLACE_DENSITY = 0.45
+# Repair keeps the slice's 20% below the slew and capacitance limits, and buffers wires longer
+# than 800 um (post_resize.tcl), so that the drain address and the other long nets to the
+# slices get repeaters before extraction can read them over the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export MAX_WIRE_LENGTH_UM = 800
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/reset_tree.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/check_place.tcl
 
 # clock tree
@@ -99,7 +109,9 @@ export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Hold at the fast corner lost up to 33 ps from the flow's last report to sign-off on the
+# first outline (tclk_toggle to toggle_sample), so the flow keeps 0.08 ns in hand.
+export HOLD_SLACK_MARGIN = 0.08
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

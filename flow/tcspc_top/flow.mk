@@ -19,11 +19,11 @@ TOP_VIEWS = $(SLICE_VIEW_DIR)/tcspc_slice.lef $(SLICE_VIEW_DIR)/tcspc_slice_slow
 # inputs of each stage besides the previous stage's result
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_ROOT)/designs/tcspc_top.json $(TOP_ROOT)/designs/tcspc_slice.json $(TOP_FLOW)/config.mk \
 	$(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc $(TOP_VIEWS)
-TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/session.tcl $(TOP_COMMON)/check_constraints.tcl \
+TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/session.tcl $(TOP_COMMON)/wire_rc.tcl $(TOP_COMMON)/check_constraints.tcl \
 	$(TOP_COMMON)/make_tracks.tcl $(TOP_COMMON)/fastroute.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/macro_place.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)/check_grid.tcl $(TOP_VIEWS)
 TOP_PLACE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/release_regions.tcl \
-	$(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(SLICE_VIEW_DIR)/tcspc_slice_scan_chains.txt $(TOP_FLOW)/reset_tree.tcl \
+	$(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(SLICE_VIEW_DIR)/tcspc_slice_scan_chains.txt $(TOP_FLOW)/reset_tree.tcl $(TOP_FLOW)/post_resize.tcl \
 	$(TOP_FLOW)/check_place.tcl $(TOP_COMMON)/check_place.tcl $(TOP_COMMON)/check_grid.tcl $(TOP_VIEWS)
 TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_COMMON)/post_cts.tcl \
 	$(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS)

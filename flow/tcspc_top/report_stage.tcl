@@ -136,7 +136,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set hold_area [expr {$hold_area + $area}]
-    set path [find_timing_paths -through [get_pins [$inst getName]/X] -corner fast -path_delay min]
+    set path [lindex [find_timing_paths -through [get_pins [$inst getName]/X] -corner fast -path_delay min] 0]
     if {![llength $path]} {
         dict incr kinds "no timed path"
         continue
