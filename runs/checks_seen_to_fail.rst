@@ -66,4 +66,7 @@ model tests                               13 planted faults in copies of the mod
                                           write still takes its windows                      26 errors, BENCH FAIL
 ``tb/unit/ring_master_tb.sv``             a copy of ``ring_node.sv`` in which a ring reset   ``FAIL CHANNEL 0 outputs after a ring reset in
                                           clears the request's address and data              phase 2: 00000000, expected 630504d2``, exit 1
+``scripts/flat_timing.sh``                a timing model of the same routed slice with the   ``126 of 168 slice port groups differ by more
+                                          scalar checks of ``write_timing_model``, as the    than 0.040 ns``; ``u_slice2/scan_in`` setup -0.556
+                                          views stage wrote it before (``--models``)         ns flat, -0.007 ns hierarchical; FAIL
 ========================================  =================================================  ===================================================
