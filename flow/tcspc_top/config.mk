@@ -87,9 +87,11 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 # lengths the slice's chain listing gives.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export SLICE_SCAN_CHAINS = $(SLICE_VIEW_DIR)/tcspc_slice_scan_chains.txt
-# Cells spread over the whole strip near its utilization. At 0.60 they crowded the middle,
-# where the nets crossing towards the slices then overflowed the horizontal layers.
-export PLACE_DENSITY = 0.45
+# The density stays above the strip's utilization (47% in a trial placement). At 0.45 global
+# placement spread 684 cells into the band of TDC port buffers above the slices, whose wires
+# must then pass the channels between the slices. A region that held the top's cells in the
+# strip failed, since the placer then kept every later buffer outside it, in the band.
+export PLACE_DENSITY = 0.55
 # Repair keeps the slice's 20% below the slew and capacitance limits, and buffers wires longer
 # than 800 um (post_resize.tcl), so that the drain address and the other long nets to the
 # slices get repeaters before extraction can read them over the limits.

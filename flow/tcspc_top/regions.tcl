@@ -6,8 +6,8 @@ set core [$block getCoreArea]
 # The allocation loop runs from the queue heads through the four arbiters and back to the
 # queues in one hclk cycle, yet global placement alone spreads the queues towards their
 # slices and the register file. The queues and allocators are therefore placed in a region
-# at the middle of the strip, under slices 1 and 2. The regions guide global placement
-# only and are removed after it, so that repair buffers and legalization are not fenced.
+# at the middle of the strip, under slices 1 and 2. The region guides global placement
+# only and is removed after it, so that repair buffers and legalization are not fenced.
 
 # registers of the queues and allocators, the only cells that flat synthesis names by unit
 set members [dict create]
@@ -93,23 +93,3 @@ dict for {name inst} $members {
     $group addInst $inst
 }
 utl::info FLW 962 "allocation region [format %.1f $width] um wide for [dict size $members] cells"
-
-# Every other cell of the top stays in the strip. Without this, global placement spread
-# 684 cells, 66 window and drop-count registers among them, into the band of TDC port
-# buffers above the slices, whose wires must then pass the channels between the slices.
-# The port buffers come later and are not bound.
-set strip [odb::dbRegion_create $block strip]
-$strip setRegionType INCLUSIVE
-odb::dbBox_create $strip [$core xMin] [$core yMin] [$core xMax] $top
-set strip_group [odb::dbGroup_create $strip strip]
-set bound 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[dict exists $members [$inst getName]] || [$master isBlock] || [$master getType] ne "CORE"
-        || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-        continue
-    }
-    $strip_group addInst $inst
-    incr bound
-}
-utl::info FLW 964 "strip region for $bound cells"
