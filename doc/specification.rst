@@ -320,8 +320,9 @@ of the cycle. A pop in the same cycle does not make room. ``QUEUE_DEPTH`` is a
 parameter of ``tcspc_top`` that may take any value from 2 to 6, and it is 2.
 The sizing rule takes the depth in that range that brings the top nearest its
 planned size of 15,000 cells. Synthesized by Yosys onto the kit's cells, with
-the slices as black boxes, the top's own logic comes to 15,453 cells at depth
-2 and 17,233 at depth 4, so the rule gives 2. The rotation workload of the
+the slices as black boxes, the top's own logic came to 15,453 cells at depth
+2 and 17,233 at depth 4 with the register file in one place, so the rule gives
+2. The register file in sections brings depth 2 to 15,684 cells. The rotation workload of the
 testbench drops nothing at any depth and sets no lower bound. The losses that
 depth 2 gives under random traffic are stated with the throughput in section
 Data flow and latency.
@@ -550,56 +551,59 @@ In a slice the SRAMs are placed unrotated, in R0 and MX, so that their upright
 Metal4 supply stripes cross the horizontal Metal5 straps. All SRAM pins lie on
 one long edge. Each page unit is a pair of SRAMs, the northern one in R0 and
 the southern one in MX, whose pin edges face a horizontal channel that holds
-the page unit. The two pairs are stacked in one column along the west edge of
-the slice, page unit 0 to the north, and meet back to back where they have no
-pins. The front ends, the event transfer and the slice configuration fill the
-strip east of the column. The TDC pins lie on the north edge over that strip
-in channel order, and the clock pins at the centre of the south edge.
+part of the page unit. The two pairs are stacked in one column along the east
+edge of the slice, page unit 0 to the north, and meet back to back where they
+have no pins. The front ends, the event transfer, the slice configuration and
+the rest of the page units fill the strip west of the column. The TDC pins lie
+on the north edge over that strip in channel order, the other south pins run
+from the west corner, and the clock pins stand at the centre of the south edge.
 
 In the strip of the top the 32 queues and the four allocators sit at the
 middle of the die, under slices 1 and 2, to keep the allocation loop short.
 ``clock_reset`` and ``ring_master`` are at the west end beside their pins.
-``drain_ctrl``, ``drain_fifo`` and ``readout`` are west of the keep-out, beside
-the readout pins. The channels between the slices hold only routing and
-repeaters.
+Each register section lies beside the logic that reads it: a slice's section
+below that slice's south pins, the queue section near the queues, and the page
+section near ``page_ctrl``. ``drain_ctrl``, ``drain_fifo`` and ``readout`` are
+west of the keep-out, beside the readout pins. The channels between the slices
+hold only routing and repeaters.
 
-===============================  ==================  ===========================================
-item                             size (um)           derived from
-===============================  ==================  ===========================================
-SRAM                             402.61 x 219.77     kit macro
-page-unit channel                60                  page unit logic and SRAM pin access
-slice                            740.16 x 1,024.38   SRAM column, and 52% for the cell area
-channel between slices           20.16               the 40 um allowed, less what routing needs
-strip                            378                 horizontal routing across the middle
-die                              3,041 x 1,429       slice row, channels, strip and margins
-===============================  ==================  ===========================================
+=======================  ====================  ===========================================
+item                     size (um)             derived from
+=======================  ====================  ===========================================
+SRAM                     402.61 x 219.77       kit macro
+page-unit channel        37.27                 the slice height, on the row grid
+slice                    775.20 x 979.02       SRAM column, 52% for the cell area, and
+                                               at most 760,000 um2 of die
+channel between slices   20.16                 the 40 um allowed, less what routing needs
+strip                    275.94                keep-out, routing, and the die-area limit
+die                      3,181.44 x 1,277.64   slice row, channels, strip and margins
+=======================  ====================  ===========================================
 
-The first synthesis gave 14,158 cells for the slice, of which 1,116 are
-flip-flops, and 15,252 standard cells of 200,827 um2 after scan replacement
-and placement, an average of 13.2 um2 a cell. The plan had assumed 15,000
-cells at about 23.5 um2, so the slice needs about 0.39 mm2 of core at 52%
-instead of 0.68 mm2. The plan's arrangement of two columns side by side fixed
-the width at 946 um for two SRAMs and a centre channel, and the die would have
-been about 3,900 x 1,070 um, or 3.6:1. The outline takes precedence over the
-arrangement of the macros, so the four SRAMs are stacked in one column. Its
-height of four SRAMs, two 60 um channels and the halos sets the slice at
-1,024 um, and 52% then sets its width at 740 um.
+The outline follows from 52% at both levels and the ratio of 2.5:1. The slice
+height is four SRAMs, two page-unit channels, one halo and a base of two rows.
+Its width sets the utilization, and the die area of a slice is held at
+760,000 um2 at most, so a slice of 775.20 um by 979.02 um (758,936 um2) leaves
+389,823 um2 of core beside the column for 202,131 um2 of placed cells, 51.9%.
+The page-unit channels are what remains of the height, 37.27 um once the SRAM
+origins are on the row grid, against 60 um in the first outline, and the page
+units spill west of the column where they need room.
 
-The die is four slices and three channels wide plus its margins, 3,041 um.
-The strip was first 268 um, set by the keep-out and its clearance, and global
-routing then overflowed: about 1,100 nets cross the middle of the strip
-between the slices' south edges, the queues and the register file, and Metal3
-and Metal5 give about 3.6 horizontal tracks per micron of height after the
-router's reserve. At 378 um the strip routes with a quarter in hand, and the
-die is 1,429 um tall, a ratio of 2.13:1. The ratio stays below 2.5:1 because
-the SRAM column sets the slice height, the utilization sets the slice width
-and the routing sets the strip. It is listed as a miss in ``signoff/pending``.
+The die is four slices and three channels wide plus its margins, 3,181.44 um.
+For 2.5:1 its height would be 1,272.6 um, a strip of 267 um, and the die area
+of 4,090,000 um2 allows a strip of 280 um at most. The keep-out needs a strip
+of 260 um at least. The strip is 272.16 um of rows above the core margin
+(275.94 um from the die edge), so the die is 1,277.64 um tall, 2.49:1 and
+4,064,735 um2.
 
-The top's logic synthesized to 22,519 cells at ``QUEUE_DEPTH`` 4 in the flow.
-With its buffers, clock tree and antenna diodes it takes 0.48 mm2 after global
-routing. The strip of 378 um leaves 1.20 mm2 beside the keep-out, so the top
-runs at 40.3%, a miss listed in ``signoff/pending`` as the plan expected,
-although for the routing and not for the keep-out alone.
+The register file now lies in sections beside their users, and the slices'
+south pins all stand west of the keep-out, so far fewer nets cross the middle
+of the strip than in the first outline, where the strip needed 378 um for its
+routing. The top's cells at placement take 46.2% of the core beside the
+slices and the keep-out at this strip (424,900 um2 over 920,260 um2, run
+top-second-outline), short of 52%. With the smaller queues the top's placed
+cells would need a strip of about 250 um at 52%, less than the keep-out
+allows, and the lowest strip that holds the keep-out, 257 um of rows, still
+gives only 49.8%. The miss is listed in ``signoff/pending``.
 
 Utilization is measured as standard-cell area over core area less macros,
 slices and keep-out. It is held at 52% at both levels.
@@ -646,14 +650,14 @@ through a lock-up latch and runs on through a share of the top's registers to
 ``scan_out[2n+j]``. Its share is taken by location and sized so that the eight
 chains are about equally long.
 
-=========  ==============================================================
-chain      top registers after the slice chain
-=========  ==============================================================
-0, 2, 4, 6 ``hclk``
-1          ``tclk``, then ``oclk``, then ``hclk``
-3          ``rclk``, then ``hclk``
-5, 7       ``hclk``
-=========  ==============================================================
+==========  ==============================================================
+chain       top registers after the slice chain
+==========  ==============================================================
+0, 2, 4, 6  ``hclk``
+1           ``tclk``, then ``oclk``, then ``hclk``
+3           ``rclk``, then ``hclk``
+5, 7        ``hclk``
+==========  ==============================================================
 
 A lock-up latch (``sg13g2_dllrq_1``, open while its clock is low) stands where
 a chain leaves a slice and where it changes clock, clocked by the launching
