@@ -603,7 +603,7 @@ slices and the keep-out at this strip (424,900 um2 over 920,260 um2, run
 top-second-outline), short of 52%. With the smaller queues the top's placed
 cells would need a strip of about 250 um at 52%, less than the keep-out
 allows, and the lowest strip that holds the keep-out, 257 um of rows, still
-gives only 49.8%. The miss is listed in ``signoff/pending``.
+gives only 48.7%. The miss is listed in ``signoff/pending``.
 
 Utilization is measured as standard-cell area over core area less macros,
 slices and keep-out. It is held at 52% at both levels.
