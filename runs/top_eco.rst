@@ -92,3 +92,108 @@ the database first; it has not been run again since that change, so variant
 ``eco`` as built lacks the patches and is not used. Why the stage's own
 closing session read -1.400 ns where sign-off reads -0.161 ns on the same
 wires was not traced.
+
+Closing reading against sign-off
+--------------------------------
+
+The stage's closing reading of try 5 (-1.400 ns, TNS -130.8 ns) and sign-off's
+reading of the same layout (-0.161 ns on 4 endpoints, TNS -0.49 ns) differ
+because the stage's closing SPEF carries 1.12 / 0.88 = 1.273 times sign-off's
+capacitance at the slow corner. The layout, the endpoints and the way the
+constraints are read do not account for the setup figures.
+
+OpenRCX's ``adjust_rc`` takes each factor against the extraction, not against
+its previous call. It keeps the last factor, scales the wires by the new factor
+over the kept one, and keeps that factor through the next
+``extract_parasitics``. ``eco_extract`` gave 1.12 for the slow corner and then
+0.88 / 1.12 for the fast one, as if the factors multiplied. The opening
+extraction was therefore right at the slow corner, which is why it matched
+sign-off's -1.960 ns, and low at the fast corner (0.786 instead of 0.88). At the
+closing extraction the kept factor was 0.786, so the slow corner got
+1.12 / 0.786 = 1.425 times the extracted capacitance and the fast corner 1.0.
+
+The stage's closing slow SPEF and sign-off's hold the same 28,904 nets with the
+same resistance on every net (5,978,576 ohm in all). Every net above 1 fF has
+1.2727 times sign-off's capacitance, 812,710 fF in all against 638,558 fF. On
+the worst path the NOR4 that drives the ``bin_above`` enables of channel 29
+shows it (cap in pF, slew, delay, time):
+
+.. code-block:: text
+
+   sign-off's SPEF
+      0.1460    1.9505    1.8732    8.8028 ^ _29562_/Y (sg13g2_nor4_2)
+                                   11.0383   data arrival time
+                                   -0.1605   slack (VIOLATED)
+   stage's closing SPEF
+      0.1818    2.4088    2.2884    9.9846 ^ _29562_/Y (sg13g2_nor4_2)
+                                   12.4983   data arrival time
+                                   -1.3997   slack (VIOLATED)
+
+The readings below are openroad sessions on the kept layout of try 5
+(``6_final.odb``, which is byte for byte ``6_1_fill.odb``) at the slow corner,
+with the slice's timing views of that run. Sign-off's order is SPEF, SDC with
+``SIGNOFF_MODE`` set to ``func``, SPEF again, on one corner.
+
+======================================  ============================  ========  =========  =========
+session                                 SPEF                          WNS (ns)  TNS (ns)   endpoints
+                                                                                           below 0
+======================================  ============================  ========  =========  =========
+sign-off's order                        sign-off's                    -0.161    -0.491     4
+sign-off's order                        stage's closing               -1.400    -130.772   295
+stage's own (two corners, SDC before    stage's closing               -1.400    -130.776   295
+SPEF, ``scan_en`` free)
+sign-off's order                        stage's closing, ``C_UNIT``   -0.161    -0.491     4
+                                        0.785714 (0.88 / 1.12)
+======================================  ============================  ========  =========  =========
+
+The capacitance alone moves -1.400 ns to -0.161 ns. Both readings have the same
+worst endpoint, ``g_channel[29].u_queue.bin_above[18]`` from
+``g_channel[3].u_queue.head_request[2]``, and 15 of their worst 20 endpoints in
+common, the rest being queue and clock-gate enable endpoints that change places. Reading the SDC before the
+parasitics, the free ``scan_en`` and the second corner change TNS by 4 ps.
+
+The order of the SDC has one smaller effect of its own. Sourced before any
+parasitics, ``at_mean_arrival`` picks its reference registers from arrivals
+without wires (for tclk ``scan_lockup1_0_tclk_tclk`` where sign-off takes
+``scan_lockup7_0_tclk_hclk``). On the corrected SPEFs this raises the worst hold
+slack at the fast corner from sign-off's 0.0309 ns (``tdc_time[94]`` into
+``u_slice1``) to 0.0571 ns, and moves the worst setup slack from an input port
+from 0.648 ns to 0.638 ns. The free ``scan_en`` adds 4,119 setup endpoints on the scan enable
+tree, bounded at 40 ns with at least 26.6 ns of slack, and changes no other
+slack.
+
+``eco_extract`` now gives each corner its whole factor (1.12, then 0.88) and
+returns the factor to 1 before it ends. It then sources the constraints again
+on the extracted wires and reads both SPEFs once more, as sign-off does. To
+check it, ``eco_extract`` and ``eco_report`` were called twice in one session on
+the kept layout, with the stage's two corners and its reading of the SDC, as at
+the opening and the closing of the stage:
+
+=============================  ==============  ========  =========================
+reading on the kept layout     setup WNS (ns)  TNS (ns)  hold, worse corner (ns)
+=============================  ==============  ========  =========================
+try 5's proc, first call       -0.161          -0.491    0.0588
+try 5's proc, second call      -1.400          -130.776  0.0380
+fixed proc, first call         -0.161          -0.491    0.0309
+fixed proc, second call        -0.161          -0.491    0.0309
+sign-off                       -0.161          -0.491    0.0309 (fast)
+=============================  ==============  ========  =========================
+
+Both SPEFs of the fixed proc equal sign-off's net for net (638,558 fF at the
+slow corner, 501,724 fF at the fast one). On every one of the 13,581 setup
+endpoints and 13,535 hold endpoints that sign-off times, the fixed closing
+reading is within 1 ps of sign-off's slack (setup at the slow corner, hold at
+the worse of slow and fast), well inside a margin of 50 ps.
+
+The opening fast corner of try 5, on which its hold repair worked, had 0.786
+times the extracted capacitance and port references from arrivals without
+wires, and on the kept layout it reads 0.0588 ns of hold slack where sign-off
+reads 0.0309 ns. Sign-off finds hold met on try 5 all the same.
+
+The stage has not been run again with this change, so the fix has been seen
+only through these two calls on the kept layout and not through the repair and
+routing in between. The typical corner and sign-off's shift mode were not
+compared, and the stage still reads the SDC with ``scan_en`` free, as the flow
+does. In a session with two corners ``at_mean_arrival`` takes the register
+nearest the mean at both, which for hclk is another register than sign-off's
+one-corner choice; the slacks above agree regardless.

@@ -20,13 +20,26 @@ set ::eco_block $block
 
 # OpenRCX at both corners, with the corners' 12% on capacitance: on the routed top of run
 # top-routed this read -1.960 ns, the sign-off run's own worst setup slack.
+# adjust_rc takes each factor against the extraction and keeps it past the next
+# extract_parasitics, which scales that call by the new factor over the kept one. So each
+# corner gives its whole factor and the factor goes back to 1 at the end, or the closing
+# extraction reads 1.12 / 0.88 times the slow capacitance.
+# The constraints are read again on the extracted wires, as sign-off reads them, so that
+# the port budgets count from the register nearest the extracted mean clock arrival. The
+# parasitics follow once more, because the timer reaches a load set after an arrival has
+# been computed only when they are read again.
 proc eco_extract {tag} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
     write_spef $::env(RESULTS_DIR)/eco_${tag}_slow.spef
-    adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
     write_spef $::env(RESULTS_DIR)/eco_${tag}_fast.spef
+    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+    read_spef -corner slow $::env(RESULTS_DIR)/eco_${tag}_slow.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/eco_${tag}_fast.spef
+    source $::env(CONSTRAINTS_SDC)
+    set_propagated_clock [all_clocks]
     read_spef -corner slow $::env(RESULTS_DIR)/eco_${tag}_slow.spef
     read_spef -corner fast $::env(RESULTS_DIR)/eco_${tag}_fast.spef
 }
