@@ -131,27 +131,28 @@ tests, the unit benches and the four-state reset check. Every step runs even
 after another has failed, and a step that never ends counts as failed.
 `CI_JOBS` (15 by default) gives the cores that the function checks share, and
 the flow adds its own eight threads during placement. Each function check
-compiles its own Verilator build of the top's bench, and about 25 minutes of
-every build go to the one C++ file that holds the bench's main process, so
-these builds set the length of CI. A fresh clone of commit c52f6e4, run
-through `.ci/run` with an empty HOME and `CI_JOBS=8` on a machine shared with
-other flow runs, gave 12 passed, 0 failed in 34 minutes.
+compiles its own Verilator build of the top's bench. The bench keeps the
+variables of its forked marker loop at module level, so that Verilator inlines
+it. With them local to their task, one C++ file of the bench took about 25
+minutes to compile in every build and CI took 34 minutes. A fresh clone of
+commit a77d229, run through `.ci/run` with an empty HOME and `CI_JOBS=6` on a
+machine shared with a top flow run, gave 12 passed, 0 failed in 15 minutes.
 
 | step | lane | seconds |
 |---|---|---|
-| `top-mutants` | function | 2060 |
-| `top-coverage` | function | 1875 |
-| `slice-function` | function | 1741 |
-| `top-function` | function | 1735 |
-| `slice-place` | flow | 359 |
+| `top-mutants` | function | 895 |
+| `top-coverage` | function | 328 |
+| `top-function` | function | 291 |
+| `slice-function` | function | 290 |
+| `slice-place` | flow | 298 |
 | `slice-floorplan-check` | flow | 2 |
-| `slice-early` | flow | 25 |
-| `top-synth` | flow | 133 |
-| `top-early` | flow | 46 |
-| `model-tests` | test | 15 |
-| `unit-benches` | test | 116 |
-| `reset-xcheck` | test | 46 |
-| whole run | | 2060 |
+| `slice-early` | flow | 21 |
+| `top-synth` | flow | 70 |
+| `top-early` | flow | 36 |
+| `model-tests` | test | 18 |
+| `unit-benches` | test | 138 |
+| `reset-xcheck` | test | 43 |
+| whole run | | 895 |
 
 | target | does |
 |---|---|
