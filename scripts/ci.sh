@@ -20,11 +20,9 @@ signoff_step() {
 }
 
 # cores
-# Each signoff run below compiles its own Verilator build of the top's bench, and each build
-# spends about 25 minutes on one C++ file of the bench's main process. The four runs are
-# therefore started together, and the mutants, which run longest after their build, get the
-# cores that the others leave. The flow lane's eight threads overlap only the first minutes,
-# while the builds use one core each.
+# Each signoff run below compiles its own Verilator build of the top's bench. The four runs
+# are started together, and the mutants, which run longest, get the cores that the others
+# leave. The flow lane's eight threads overlap only the first minutes.
 jobs=${CI_JOBS:-15}
 bench_jobs=2
 if [ "$jobs" -lt 12 ]; then
