@@ -41,6 +41,11 @@ for level in tcspc_slice tcspc_top; do
     fi
 done
 
+# the hold-fix summary and the integration notes' layout tables, written from the records
+# and views above
+step hold-fix-summary python3 scripts/hold_fix.py
+step integration-tables python3 scripts/integration_tables.py
+
 # timing across both levels, scan shift through every chain, unknowns after reset
 step flat-timing scripts/flat_timing.sh
 step scan-slice scripts/scan_flush.sh build/views/tcspc_slice/tcspc_slice.v \
