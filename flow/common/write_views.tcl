@@ -4,6 +4,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # With several corners loaded, every timing model got the slow corner's clock-to-output,
 # which would hide hold misses at the next level up.
 set corner $::env(VIEW_CORNER)
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+}
 set views $::env(VIEW_DIR)
 file mkdir $views
 set libraries [dict create slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) fast $::env(FAST_LIB_FILES)]
@@ -16,24 +20,38 @@ read_db $::env(VIEW_DATABASE)
 # The flow's extraction rules are nominal only. The corners scale their capacitance by 12%,
 # as the sign-off corners do, since the kit's own minimum and maximum rule sets give two to
 # three times the nominal capacitance.
-set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+# The shift session reads the parasitics that the functional session of its corner wrote,
+# since an extraction of its own would rewrite the same SPEF with a new date line.
 set parasitics $views/$::env(DESIGN_NAME)_$corner.spef
-write_spef $parasitics
+if {$mode eq "func"} {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    write_spef $parasitics
+} elseif {![file exists $parasitics] || [file mtime $parasitics] < [file mtime $::env(VIEW_DATABASE)]} {
+    utl::error FLW 994 "$parasitics is missing or older than the database, so the functional views of the $corner corner come first"
+}
 read_spef $parasitics
 
 # constraints without port drivers or port delays, with the parasitics read again after them
 # write_timing_model would count the clock port's driving cell into every arc, and it sets
 # the port delays aside in any case. The ports are given slews of their own below.
 set ::clock_tree_built 1
+# Each mode reads its own constraints, named after the functional ones (tcspc_slice_shift.sdc).
+set constraints $::env(CONSTRAINTS_SDC)
+if {$mode ne "func"} {
+    set constraints [file rootname $constraints]_$mode.sdc
+}
+if {![file exists $constraints]} {
+    utl::error FLW 995 "no constraints $constraints for mode $mode"
+}
 set left_out {set_driving_cell set_input_delay set_output_delay}
 foreach command $left_out {
     rename ::$command ::kept_$command
     proc ::$command {args} {}
 }
-source $::env(CONSTRAINTS_SDC)
+source $constraints
 foreach command $left_out {
     rename ::$command {}
     rename ::kept_$command ::$command
@@ -51,8 +69,12 @@ set_input_transition 0.1 $clock_ports
 read_spef $parasitics
 
 # timing model
-set model $views/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $model.scalar
+set name $::env(DESIGN_NAME)_$corner
+if {$mode ne "func"} {
+    set name $::env(DESIGN_NAME)_${mode}_$corner
+}
+set model $views/$name.lib
+write_timing_model -library_name $name $model.scalar
 
 # setup and hold of the inputs against their slew
 # write_timing_model times every input from an ideal edge and without the derates, so a
@@ -178,11 +200,124 @@ foreach line $lines {
 }
 close $output
 file delete $model.scalar
-utl::info FLW 990 "timing model and parasitics of the $corner corner in $views"
+utl::info FLW 990 "timing model of the $corner corner in $mode mode in $views"
 
 # abstract and netlist, once
-if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+set abstract $views/$::env(DESIGN_NAME).lef
+if {$corner eq "typ" && $mode eq "func"} {
     write_verilog -remove_cells [find_physical_only_masters] $views/$::env(DESIGN_NAME).v
-    utl::info FLW 991 "abstract and netlist in $views"
+    if {![info exists ::env(KEEPOUT_SIZE)]} {
+        write_abstract_lef -bloat_occupied_layers $abstract
+        utl::info FLW 991 "abstract and netlist in $views"
+    }
+}
+
+# monitor keep-out
+# The bloated obstructions cover the whole outline, because the keep-out's own routing
+# obstructions count as occupied. They are cut back around the keep-out, and the OVERLAP
+# layer gives the block its L-shaped outline, so that the chip can place the monitor there.
+if {$corner eq "typ" && $mode eq "func" && [info exists ::env(KEEPOUT_SIZE)]} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set keepout [expr {round($::env(KEEPOUT_SIZE) * $micron)}]
+    set left [expr {[$die xMax] - $keepout}]
+    set right [$die xMax]
+    set bottom [$die yMin]
+    set top [expr {[$die yMin] + $keepout}]
+
+    proc in_keepout {x1 y1 x2 y2} {
+        upvar #0 left left right right bottom bottom top top
+        expr {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom}
+    }
+
+    proc lef_micron {value origin} {
+        upvar #0 micron micron
+        regsub {\.0$} [expr {($value - $origin) / double($micron)}] {} text
+        return $text
+    }
+
+    # nothing of the block's own inside it
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[in_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            utl::error FLW 996 "instance [$inst getName] lies in the keep-out"
+        }
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[in_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    utl::error FLW 996 "a strap of [$net getName] lies in the keep-out"
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set box [$path_shape cget -shape]
+                if {[in_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    utl::error FLW 996 "a wire of [$net getName] lies in the keep-out"
+                }
+            }
+        }
+    }
+
+    # obstructions cut back, pins checked
+    write_abstract_lef -bloat_occupied_layers $abstract.bloated
+    set input [open $abstract.bloated]
+    set lines [split [read -nonewline $input] \n]
+    close $input
+    file delete $abstract.bloated
+    set output [open $abstract w]
+    set section ""
+    foreach line $lines {
+        if {$line eq "  OBS"} {
+            set section obstruction
+        }
+        if {$section eq "obstruction" && $line eq "  END"} {
+            puts $output "    LAYER OVERLAP ;"
+            foreach {x1 y1 x2 y2} [list [$die xMin] [$die yMin] $left [$die yMax] $left $top [$die xMax] [$die yMax]] {
+                puts $output "     RECT  [lef_micron $x1 [$die xMin]] [lef_micron $y1 [$die yMin]] [lef_micron $x2 [$die xMin]] [lef_micron $y2 [$die yMin]] ;"
+            }
+            set section ""
+        }
+        if {![regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;$} $line -> prefix x1 y1 x2 y2]} {
+            puts $output $line
+            continue
+        }
+        lassign [lmap value [list $x1 $y1 $x2 $y2] origin [list [$die xMin] [$die yMin] [$die xMin] [$die yMin]] {
+            expr {round($value * $micron) + $origin}
+        }] x1 y1 x2 y2
+        if {![in_keepout $x1 $y1 $x2 $y2]} {
+            puts $output $line
+            continue
+        }
+        if {$section ne "obstruction"} {
+            close $output
+            file delete $abstract
+            utl::error FLW 997 "pin shape [string trim $line] lies in the keep-out"
+        }
+
+        # the parts west, east, south and north of the keep-out
+        set pieces [list \
+            $x1 $y1 [expr {min($x2, $left)}] $y2 \
+            [expr {max($x1, $right)}] $y1 $x2 $y2 \
+            [expr {max($x1, $left)}] $y1 [expr {min($x2, $right)}] [expr {min($y2, $bottom)}] \
+            [expr {max($x1, $left)}] [expr {max($y1, $top)}] [expr {min($x2, $right)}] $y2]
+        foreach {x1 y1 x2 y2} $pieces {
+            if {$x1 < $x2 && $y1 < $y2} {
+                puts $output "$prefix[lef_micron $x1 [$die xMin]] [lef_micron $y1 [$die yMin]] [lef_micron $x2 [$die xMin]] [lef_micron $y2 [$die yMin]] ;"
+            }
+        }
+    }
+    close $output
+    utl::info FLW 991 "abstract and netlist in $views, the abstract clear of the [expr {$keepout / double($micron)}] um keep-out"
 }
