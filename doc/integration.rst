@@ -157,7 +157,8 @@ view                   file                             contents
 layout                 ``LEVEL.gds``                    full layout with the SRAM layouts of the kit.
                                                         The top includes the slice layout.
 abstract               ``LEVEL.lef``                    outline, pins, supply straps and obstructions
-timing model           ``LEVEL_CORNER.lib``             one Liberty file for each corner
+timing model           ``LEVEL_CORNER.lib``,            one Liberty file for each corner in the
+                       ``LEVEL_shift_CORNER.lib``       functional mode and one in scan shift
 netlist                ``LEVEL.v``                      final netlist. The top instantiates
                                                         ``tcspc_slice`` as a module.
 parasitics             ``LEVEL_CORNER.spef``            one SPEF file for each corner. The top file holds
@@ -176,7 +177,9 @@ hold-fix summary       ``doc/hold_fix.rst``             hold buffers of each lev
    :end-before: .. end corners
 
 Each Liberty file is written from the routed database in a session with one
-corner loaded, so that its arcs hold the delays of that corner alone. The
+corner and one mode loaded, so that its arcs hold the delays of that corner
+alone. Setup and hold of the inputs are tables over the slew at the input
+pin, timed with the on-chip variation in place. The
 netlists instantiate the SRAM macros of the kit by name, and their models come
 from the kit. The kit's only fast SRAM model is characterised at -55 C,
 against -40 C for the standard cells, and the fast corner of the slice uses
@@ -195,10 +198,11 @@ three hours without ending. The slice's sign-off runs include them and pass,
 and the kit's main rules run over the whole die, so only the top's own logic
 in the strip has not been checked against the extra rules.
 
-The abstract is written with its obstructions over the whole outline on every
-layer. Where the outline table says that they cover the keep-out, a chip
-placement of the monitor there will be reported as an overlap, although the
-layout leaves the corner empty.
+The top's abstract leaves the keep-out free. Its obstructions on every layer
+are cut back to an L shape around the keep-out, and the same L shape stands on
+the OVERLAP layer as the block's outline, so the monitor can be placed in the
+corner. The view step stops when a cell, a strap, a wire or a pin of the top
+lies in the keep-out.
 
 The chip grid, the monitor and the wiring from the chip to the pins are
 outside the block, and their timing, drop and checks belong to the chip.

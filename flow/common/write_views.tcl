@@ -20,18 +20,18 @@ read_db $::env(VIEW_DATABASE)
 # The flow's extraction rules are nominal only. The corners scale their capacitance by 12%,
 # as the sign-off corners do, since the kit's own minimum and maximum rule sets give two to
 # three times the nominal capacitance.
-# The shift session reads the parasitics that the functional session of its corner wrote,
-# since an extraction of its own would rewrite the same SPEF with a new date line.
+# The functional session writes the corner's SPEF of the hand-off. A session of another
+# mode extracts again into a scratch file, so that all sessions can run side by side and
+# the hand-off SPEF is written once.
 set parasitics $views/$::env(DESIGN_NAME)_$corner.spef
-if {$mode eq "func"} {
-    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-    write_spef $parasitics
-} elseif {![file exists $parasitics] || [file mtime $parasitics] < [file mtime $::env(VIEW_DATABASE)]} {
-    utl::error FLW 994 "$parasitics is missing or older than the database, so the functional views of the $corner corner come first"
+if {$mode ne "func"} {
+    set parasitics $::env(OBJECTS_DIR)/views_${mode}_$corner.spef
 }
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+write_spef $parasitics
 read_spef $parasitics
 
 # constraints without port drivers or port delays, with the parasitics read again after them

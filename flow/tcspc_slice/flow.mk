@@ -98,11 +98,18 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/fill
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_STAMPS)/final
 	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 
-# hand-off views, each corner's timing model in a session of its own
+# hand-off views, each corner's timing model of each mode in a session of its own, the
+# sessions side by side
 $(SLICE_VIEWS)/tcspc_slice.lef: $(SLICE_STAMPS)/views
+	pids=""; \
 	for corner in slow typ fast; do \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+			VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) & pids="$$pids $$!"; \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_shift_$$corner \
+			VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; [ $$status -eq 0 ]
+	for corner in slow typ fast; do \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/report_corner.tcl RUN_LOG_NAME_STEM=7_corner_$$corner \
 			VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
 	done

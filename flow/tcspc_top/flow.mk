@@ -128,10 +128,14 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
 	$(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds elapsed
 
 $(TOP_VIEW_DIR)/tcspc_top.lef: $(TOP_STAMPS)/views
+	pids=""; \
 	for corner in slow typ fast; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEW_DIR) || exit 1; \
-	done
+			VIEW_CORNER=$$corner VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEW_DIR) & pids="$$pids $$!"; \
+		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_shift_$$corner \
+			VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEW_DIR) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; [ $$status -eq 0 ]
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEW_DIR)/tcspc_top.gds
 	cp $(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc $(TOP_VIEW_DIR)/
 
