@@ -1,9 +1,10 @@
 # Metal2 carries most pin access, so it keeps the most spare capacity. Metal3 and Metal5
 # carry the long nets along the strip and keep less. Settings from here on are the
-# router's alone, after placement has used the floorplan's.
+# router's alone, after placement has used the floorplan's. On the strip of 272 um, Metal3
+# at 0.2 left 33 overflows at the edges of the allocation region, where the horizontal
+# nets to the queues and slice 2 cross it.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3-Metal5 0.1
 
 # The slice's abstract has no antenna values, so the router protects neither the gates
 # behind a slice's inputs nor the top's gates that a slice drives. A diode goes beside each
