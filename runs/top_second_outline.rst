@@ -3,8 +3,8 @@ Top on the second outline
 
 The top on the east-column slice, with ``QUEUE_DEPTH`` 2 and the register file
 in sections beside its users, on a die of 3,181.44 x 1,277.64 um (2.49:1,
-4,064,735 um2) with a strip of 272.16 um of rows (commits 9091bdc to the
-routing change below, 8 threads, runs of 2026-12-21 from 16:50). The flow's
+4,064,735 um2) with a strip of 272.16 um of rows (commits 9091bdc to
+3ea9be5, 8 threads, runs of 2026-12-21 from 16:50). The flow's
 estimates use the wire model fitted to sign-off extraction
 (``wire_rc_calibration.rst``), repair keeps the slice's 20% margins and puts
 repeaters on wires over 800 um, and the hold margin is 0.08 ns.
