@@ -10,51 +10,67 @@ stream. The design has two levels, four hardened slices (`tcspc_slice`, eight
 front ends and a bank of four 512x16 two-port SRAMs each) under the top
 (`tcspc_top`, queues, crossbar, page swap, drain, readout and register ring).
 
-![tcspc_top routed](runs/tcspc_top_final.png)
+![tcspc_top at global route](runs/tcspc_top_second_outline.png)
 
-The routed top: the four slices in a row along the north edge, the top's
-logic in the strip below them (colours by module, queues and allocators in the
-middle), and the keep-out for the process and temperature monitor in the
-south-east corner. Run `top-routed` in `runs/`; the routed slice alone is
-`runs/tcspc_slice_final.png`, and `runs/tcspc_top_congestion.png` is the top's
-global-route congestion.
+The top on its second outline at global route: the four slices in a row along
+the north edge, the top's logic in the strip below them (colours by module,
+queues and allocators in the middle), and the keep-out for the process and
+temperature monitor in the south-east corner. Run `top-second-outline` in
+`runs/`; the routed slice alone is `runs/tcspc_slice_east_column.png`, and
+`runs/tcspc_top_second_outline_congestion.png` is the top's global-route
+congestion.
 
-**Status: the slice is signed off, the top is not.** The slice's whole
-`signoff` run ends in SIGNOFF PASS (29 checks, run `slice-final-signoff`).
-The top is routed to GDS with its views, on the slice's views, and its whole
-`signoff` run (run `top-base-signoff`) has a verdict: SIGNOFF FAIL, where the
-only failed check, `drc`, failed because its pending row had nothing left
-under it; that row has since been removed. LVS, antennas, the kit's main DRC
-rules over the whole die, equivalence, the bench and its goals, coverage,
-mutants, gate-level simulation, power and IR pass. Slack, electrical and
-clocks stay open in `signoff/pending` with their figures and causes: setup and
-slew on the enables of the register file's clock gates, capacitance on the
-drain address to the slices, and clock slew in the register file. The kit's
-extra DRC rules are not run at the top (`[decks] extra_rules = false`, printed
-by every run): two of their decks ran on the whole die for nearly three hours
-without ending. The slice's runs include them; the top's own logic has not been
+**Status: the slice is signed off, the top is not.** The slice of the second
+outline (775.20 x 979.02 um, its SRAM column on the east edge) ends its whole
+`signoff` run in SIGNOFF PASS (29 checks, run `slice-east-column`), with
+`QUEUE_DEPTH` 2 and the register file in sections in its bench. The top on
+the second outline (3,181.44 x 1,277.64 um, 2.49:1, 4,064,735 um2) has been
+placed and globally routed with no overflow, and reads +0.016 ns of setup and
++0.022 ns of hold there on a wire model fitted to sign-off extraction (run
+`top-second-outline`). Its detailed routing stalled in one router worker after
+antenna repair and had not ended when these results were written, so no
+routed layout of this outline has been judged by sign-off. The last sign-off
+reading of the top is that of the first outline (run `top-base-signoff`):
+setup -1.960 ns, hold -0.0005 ns, slew, capacitance and clock-slew misses,
+with LVS, antennas, the kit's main DRC rules, equivalence, the bench,
+coverage, mutants, gate-level simulation, power and IR passing. The open items
+stand in `signoff/pending` with their figures and causes. The kit's extra DRC
+rules are not run at the top (`[decks] extra_rules = false`, printed by every
+run): two of their decks ran on the whole die for nearly three hours without
+ending. The slice's runs include them; the top's own logic has not been
 checked against them.
 
-A repair stage on the routed top (`make top-eco`, `runs/top_eco.rst`) sizes
-drivers up on extracted wires and routes the top again. Sign-off reads its
-layout at -0.161 ns of setup on 4 endpoints, hold met, no slew miss and 3
-capacitance misses (run `top-eco-signoff`), but that layout lost the router's
-minimum-area patches, because the stage wrote its database after its closing
-extraction, and fails the routing check on 9,872 wires. The stage now writes
-the database first and has not been run again, so sign-off, the views and the
-project's checks read the flow's result. The project's own checks were run on both levels' routed layouts one
-by one. `make signoff` rebuilds both levels and runs the sign-off command and
-all of these checks, and has not been run whole from a clean checkout.
+The second outline changed the top's structure where the first one failed.
+The register file lies in six sections beside the logic that uses them,
+reached over a registered write bus, so that each clock gate sits with its
+registers. `QUEUE_DEPTH` is 2, the value that the specification's sizing rule
+gives; it loses 1.9e-4 of events with random bins and 3.0e-2 with Poisson
+arrivals at 3.2 events per hclk cycle, and none in the rotation workload
+(Specification, section Data flow and latency), a known weakness of the
+chosen depth. The flow estimates wires with a model fitted to sign-off's
+extraction (`runs/wire_rc_calibration.rst`) and repairs with the slice's
+margins. The repair stage on the routed top (`make top-eco`,
+`runs/top_eco.rst`) now reads the same slack as sign-off on the same wires; it
+has not been run on the second outline.
+
+`make signoff` rebuilds both levels and runs the sign-off command and the
+project's checks. A clean checkout of it was started on this outline, and its
+top reached detailed routing; it has not given a result.
 
 The RTL is frozen at commit 6d569fe. From there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. CI
-runs the coverage check at the top with every push.
+reason from a report, a review or a failing test, named in its commit: the
+depth and the register-file split name theirs. CI runs the coverage check at
+the top with every push.
 
 ## Targets and measured results
 
-The RTL and bench behind these figures are those of commit 30323c1 (the RTL
-of 6d569fe); the layout figures come from the runs named, recorded in `runs/`.
-`bench` is `signoff run signoff/tcspc_top.toml --only bench`.
+The slice's figures come from its sign-off run on the second outline (run
+`slice-east-column`, RTL and bench of commit 5a7e314), and the function figures
+from the bench in that run and from CI (commit a77d229). The top's figures are
+those of the second outline at global route where it has them, read on the
+flow's wire model fitted to extraction, and otherwise the last sign-off of the
+first outline (`top-base-signoff`), marked as such. Every run is recorded in
+`runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -62,36 +78,40 @@ of 6d569fe); the layout figures come from the runs named, recorded in `runs/`.
 | dropped events, spread traffic | 0 | 0 | bench, test=workload |
 | events per cycle aimed at one bank | 0.99 at least | 1.0 | bench, test=one_bank |
 | page drain with `ro_ready` high (oclk cycles) | 2048 at most | 2048 | bench, test=drain |
+| losses at `QUEUE_DEPTH` 2, random bins / Poisson (known weakness) | stated | 1.9e-4 / 3.0e-2 | cycle model, ten runs of 10^6 cycles |
 | latency, TDC port to SRAM write (hclk cycles) | 14 at most | 11 | `tb/unit/latency_tb.sv` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-final-signoff |
-| slice setup, slow corner, OCV, func / shift (ns) | 0 at least | +0.743 / +12.196 | slice-final-signoff |
-| slice hold, slow / typical / fast (ns) | 0 at least | +0.297 / +0.164 / +0.076 | slice-final-signoff |
-| slice clock skew, hclk / tclk (ns) | 0.6 at most | 0.196 / 0.188 | slice-record, `clock_report.sh` |
-| slice insertion, slow, max (ns) | 2.7 at most | 1.394 | slice-record, `clock_report.sh` |
-| hclk against tclk at crossing pairs, slice (ns) | 0.5 at most | 0.152 | slice-record, `clock_report.sh` |
-| slice hold buffers (share of cell area) | 8% at most | 2.58% | slice-record, `hold_buffers.sh` |
-| slice static IR drop | 2.0% at most | 0.15% | slice-final-signoff |
-| slice DRC, LVS, antennas, equivalence, crossings | clean | clean | slice-final-signoff |
-| slice utilization | 52% | 52.0% | CI, `check_floorplan.py` |
-| top sign-off | SIGNOFF PASS | not signed off: the misses below stand in `signoff/pending` | top-base-signoff |
-| top setup, slow corner (ns) | 0 at least | -1.960 (listed miss) | top-base-signoff |
-| top hold, fast corner (ns) | 0 at least | -0.0005 (listed miss) | top-base-signoff |
-| top slew and capacitance misses, slow corner | none | 64 slew and 70 capacitance pins, and fanout (listed miss) | top-base-signoff |
-| top clock slew, typical (ps) | 150 at most | 431 on 52 pins (listed miss) | top-base-signoff |
-| top insertion from clock ports, slow, max (ns) | 5.1 at most | 3.659 (slice registers), 3.630 (top registers) | top-routed, `clock_report.sh` |
-| top clock skew, hclk / tclk (ns) | 0.6 at most | 0.552 / 0.394 | top-routed, `clock_report.sh` |
-| hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.229 | top-routed, `clock_report.sh` |
-| top hold buffers | 10% at most | 0.12% (35 buffers, scan) | top-routed, `hold_buffers.sh` |
-| top static IR drop | 1.0% at most | 0.09% (VDD), 0.10% (VSS) | top-base-signoff |
-| top DRC, LVS, antennas | clean | LVS, antennas and the kit's main DRC rules clean; the extra rules not run at the top | top-base-signoff |
-| top utilization | 52% | 40.4% (listed miss) | top-routed |
-| die aspect ratio | about 2.5:1 | 2.13:1, 3041 x 1429 um (listed miss) | top-routed |
-| channels between slices (um) | 40 at most | 20.16 | top-routed |
-| scan chains, shift through every chain | all | 2 of 2 (slice), 8 of 8 (top) | `scan_flush.sh`, `scan_flush_top.sh` |
-| control outputs known after reset, four-state | all | 3 of 3 runs | `xcheck.sh` |
-| flat timing across both levels | met | setup -1.960, and -0.559 on a scan input into a slice; hold -0.0005 (listed miss) | `flat_timing.sh`, top-base-signoff |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | `signoff --only mutants` at the top |
-| coverage, lines and branches | 90% | passed | `signoff --only coverage` at the top, in CI |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-east-column |
+| slice setup, slow corner, OCV, func / shift (ns) | 0 at least | +0.721 / +13.047 | slice-east-column |
+| slice hold, slow / typical / fast (ns) | 0 at least | +0.313 / +0.176 / +0.089 | slice-east-column |
+| slice clock skew, hclk / tclk, slow (ns) | 0.6 at most | 0.229 / 0.234 | slice-east-column, `clock_report.sh` |
+| slice insertion, slow, max (ns) | 2.7 at most | 1.313 | slice-east-column, `clock_report.sh` |
+| hclk against tclk at crossing pairs, slice (ns) | 0.5 at most | 0.050 | slice-east-column, `clock_report.sh` |
+| slice hold buffers (share of cell area) | 8% at most | 2.60% (343) | slice-east-column, `hold_buffers.sh` |
+| slice static IR drop | 2.0% at most | 0.10% | slice-east-column |
+| slice DRC, LVS, antennas, equivalence, crossings | clean | clean | slice-east-column |
+| slice utilization at placement | 52% | 51.9% | CI, `check_floorplan.py` |
+| slice die area (um2) | 760,000 at most | 758,936 | slice-east-column |
+| top sign-off | SIGNOFF PASS | not signed off: the second outline is not yet routed, and the misses stand in `signoff/pending` | top-second-outline, top-base-signoff |
+| top setup, slow corner (ns) | 0 at least | +0.016 at global route; -1.960 on the first outline | top-second-outline; top-base-signoff |
+| top hold, fast corner (ns) | 0 at least | +0.022 at global route; -0.0005 on the first outline | top-second-outline; top-base-signoff |
+| top slew and capacitance misses, slow corner | none | not judged; 64 slew and 70 capacitance pins on the first outline | top-base-signoff |
+| top clock slew, typical (ps) | 150 at most | not judged; 431 on 52 pins on the first outline | top-base-signoff |
+| top insertion from clock ports, slow, max (ns) | 5.1 at most | 4.379 (top registers, hclk) at global route | top-second-outline |
+| top clock spread, hclk, slow (ns) | 0.6 at most | 0.622 at global route (listed miss until judged) | top-second-outline |
+| hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.027 at global route | top-second-outline |
+| top hold buffers | 10% at most | 0.22% (63 buffers) at global route | top-second-outline |
+| top static IR drop | 1.0% at most | not judged; 0.10% on the first outline | top-base-signoff |
+| top DRC, LVS, antennas | clean | not judged; LVS, antennas and the kit's main DRC rules clean on the first outline, the extra rules not run at the top | top-base-signoff |
+| top utilization at placement | 52% | 46.2% (listed miss) | top-second-outline |
+| die aspect ratio | about 2.5:1 | 2.49:1, 3,181.44 x 1,277.64 um | top-second-outline |
+| top die area (um2) | 4,090,000 at most | 4,064,735, not yet read by sign-off | top-second-outline |
+| channels between slices (um) | 40 at most | 20.16 | top-second-outline |
+| nets across the middle of the die | recorded | 676 (1,109 on the first outline) | top-second-outline, `middle_crossings.py` |
+| scan chains, shift through every chain | all | 2 of 2 (slice); 8 of 8 (top, first outline) | `scan_flush.sh`, `scan_flush_top.sh` |
+| control outputs known after reset, four-state | all | 3 of 3 runs | `xcheck.sh`, CI |
+| flat timing across both levels | within 0.040 ns | not run on the second outline; 39 of 168 slice port groups over the margin on the first (listed miss) | `flat_timing.sh` |
+| mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | CI, `signoff --only mutants` at the top |
+| coverage, lines and branches | 90% | 99.3% / 99.3% | CI, `signoff --only coverage` at the top |
 
 ## Repository
 
