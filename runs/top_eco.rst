@@ -1,5 +1,5 @@
 Top, repair stage on the routed layout
-=====================================
+======================================
 
 ``make top-eco`` runs ``flow/tcspc_top/eco.tcl`` on the routed top of run
 ``top-routed`` (flow variant ``base``) and writes flow variant ``eco``: the
@@ -26,17 +26,17 @@ try    repair and routing                      result
                                                buffer at a lock-up latch moved the mean tclk
                                                arrival, from which the port budgets count, by
                                                0.54 ns (hold -0.29 on ``tdc_dither``)
-4      drivers sized up on extracted wires setup -2.226, hold -0.839, TNS -123.8: the
-       (76 of 95 over a limit), setup by      sized state read +0.066 and -0.0013 before
-       repair_timing on them, then            routing, but repair_design on estimates and
-       repair_design on placement estimates   259 hold buffers placed on estimates left
-       to 1.6 ns, hold on estimates, clock    slews of 8 ns into the slices; a buffer at far
-       buffers at far register-file           registers of a gated clock read 3.2 ns at its
-       registers, every net routed again      own input
-5      as 4 on extracted wires only: sizing,  before routing +0.066 setup, +0.0575 hold, no
-       setup, a buf_16 at the 19 drivers      slew or capacitance miss; after routing every
-       still over a limit, hold; no clock     net again: setup -1.400, hold +0.038, TNS
-       change; every net routed again         -130.8, the clock-gate enables at 3.1 ns
+4      drivers sized up on extracted           setup -2.226, hold -0.839, TNS -123.8: the
+       wires (76 of 95 over a limit), setup    sized state read +0.066 and -0.0013 before
+       by repair_timing on them, then          routing, but repair_design on estimates and
+       repair_design on placement estimates    259 hold buffers placed on estimates left
+       to 1.6 ns, hold on estimates, clock     slews of 8 ns into the slices; a buffer at far
+       buffers at far register-file            registers of a gated clock read 3.2 ns at its
+       registers, every net routed again       own input
+5      as 4 on extracted wires only: sizing,   before routing +0.066 setup, +0.0575 hold, no
+       setup, a buf_16 at the 19 drivers       slew or capacitance miss; after routing every
+       still over a limit, hold; no clock      net again: setup -1.400, hold +0.038, TNS
+       change; every net routed again          -130.8, the clock-gate enables at 3.1 ns
 =====  ======================================  ==============================================
 
 Placement estimates alone cannot judge this top: on the routed layout they read
@@ -67,22 +67,22 @@ build/signoff/tcspc_top_eco`` (not recorded, started 12:58) reads the same
 layout far better than the stage's own session did, and finds a defect that
 the stage made:
 
-=====================================  ===================  ===================
-check (slow corner unless named)       variant base         variant eco, try 5
-=====================================  ===================  ===================
-setup, func (ns)                       -1.960, 18 endpoints -0.161, 4 endpoints
-total negative setup slack (ns)        -6.79                -0.49
-hold, fast corner (ns)                 -0.000458            met
-pins over the slew limit               64                   0
-pins over the capacitance limit        70                   3
-pins over the fanout limit             4                    1 (shift mode)
-clock slew, typical (ps)               431 on 52 pins       422 on 52 pins
-routing                                pass                 FAIL: Min_Area on
-                                                            8,222 Metal2,
-                                                            1,215 Metal3 and
-                                                            435 Metal4 wires
-LVS, antennas, main DRC rules          pass                 pass
-=====================================  ===================  ===================
+=====================================  =====================  ===================
+check (slow corner unless named)       variant base           variant eco, try 5
+=====================================  =====================  ===================
+setup, func (ns)                       -1.960, 18 endpoints   -0.161, 4 endpoints
+total negative setup slack (ns)        -6.79                  -0.49
+hold, fast corner (ns)                 -0.000458              met
+pins over the slew limit               64                     0
+pins over the capacitance limit        70                     3
+pins over the fanout limit             4                      1 (shift mode)
+clock slew, typical (ps)               431 on 52 pins         422 on 52 pins
+routing                                pass                   FAIL: Min_Area on
+                                                              8,222 Metal2,
+                                                              1,215 Metal3 and
+                                                              435 Metal4 wires
+LVS, antennas, main DRC rules          pass                   pass
+=====================================  =====================  ===================
 
 The worst setup path of try 5 runs from ``g_channel[3].u_queue.head_request[2]``
 to ``g_channel[29].u_queue.bin_above[18]``. The routing failure is the stage's:
