@@ -106,8 +106,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_ORFS) do-grt
 
+# The router's pass after its own antenna repair stalled in one worker's maze search for
+# over 45 minutes on the second outline, after the first pass had ended clean. Antennas are
+# repaired at global route and by the diodes at the slices' pins, and sign-off's antenna
+# check judges what is left.
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route
-	$(TOP_ORFS) do-5_2_route
+	$(TOP_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/fill
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
