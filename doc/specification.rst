@@ -634,6 +634,36 @@ insertion delay of the slice registers, so the boundary paths see no skew
 between the levels. ``oclk`` and ``rclk`` have local trees. The SRAM clock pins
 are not gated and are balanced against the P1 and P3 registers.
 
+Known risks
+-----------
+
+Each risk that the requirements name is closed by a measured figure. The
+slice's figures come from its sign-off run and the project's checks on the
+second outline (run slice-east-column). The top of the second outline has
+figures only from global route so far (run top-second-outline), read on the
+wire model fitted to extraction, and the table says so.
+
+===================================  =====================================================  ============================
+risk                                 measured                                               run
+===================================  =====================================================  ============================
+hold at the fast corner on the       slice: hclk to tclk +0.141 ns, tclk to hclk +0.099 ns  slice-east-column, views
+tclk and hclk transfers, 4.17 ns     at extraction; clocks of the 133 and 64 crossing       report of the fast corner,
+between their closest edges          pairs within -0.050 to +0.034 ns; top: hclk to tclk    ``clock_report.sh``;
+                                     +0.266 ns and tclk to hclk +0.087 ns at global route   top-second-outline
+SRAM clock pins against their        the eight SRAM clock pins of a slice lie within        slice-east-column,
+address and data flops               -0.007 to +0.085 ns of the arrivals at their 88        ``clock_report.sh``
+                                     neighbouring flops (fast corner, bar 0.6 ns); slice
+                                     hold +0.089 ns on an SRAM write enable
+scan chains across four domains      2 of 2 slice chains flushed on the final netlist; the  ``scan_flush.sh``;
+and every slice boundary             top's eight chains, with 11 lock-up latches, flushed   top-routed,
+                                     on the first outline, not yet on the second            ``scan_flush_top.sh``
+single-cycle increment-and-forward   slice setup +0.721 ns at the slow corner, on the SRAM  slice-east-column;
+loop and allocation grant            read data into P3; the top's allocation loop +0.016    top-second-outline
+                                     ns at global route
+14 hclk cycles from the TDC port     11 cycles                                              ``tb/unit/latency_tb.sv``
+to the bin without contention
+===================================  =====================================================  ============================
+
 Test
 ----
 
