@@ -71,9 +71,11 @@ minutes at 90% of the iteration, on one thread, while the others were idle::
         Completing 90% with 32 violations.
         elapsed time = 00:00:52, memory = 2930.71 (MB).
 
-The routing had not ended when the session's results were written, so no
-routed layout of this outline has been timed, extracted or judged by sign-off,
-and the figures above stop at global route. The picture above is the global
-route's placement. What was not run: detailed routing to its end, the final
-report, the views of the top, the sign-off run, the repair stage and the
-project's checks on this outline.
+That run was stopped, and the route stage now leaves out the router's pass
+after its own antenna repair (commit 8ce4b95). Routed again alone from the same
+global route, the first pass repeated its violation counts exactly and ended
+with 0 violations in 51 minutes, and the top went on to GDS (run of 20:43).
+The router's antenna check leaves 17 nets over the ratio of 200 (cumulative
+area), for sign-off's antenna check to judge. The flow's own final report, on
+nominal extraction, reads a worst setup slack of +0.63 ns and no negative
+slack. The picture above is the routed top.

@@ -24,13 +24,14 @@ congestion.
 outline (775.20 x 979.02 um, its SRAM column on the east edge) ends its whole
 `signoff` run in SIGNOFF PASS (29 checks, run `slice-east-column`), with
 `QUEUE_DEPTH` 2 and the register file in sections in its bench. The top on
-the second outline (3,181.44 x 1,277.64 um, 2.49:1, 4,064,735 um2) has been
-placed and globally routed with no overflow, and reads +0.016 ns of setup and
-+0.022 ns of hold there on a wire model fitted to sign-off extraction (run
-`top-second-outline`). Its detailed routing stalled in one router worker after
-antenna repair and had not ended when these results were written, so no
-routed layout of this outline has been judged by sign-off. The last sign-off
-reading of the top is that of the first outline (run `top-base-signoff`):
+the second outline (3,181.44 x 1,277.64 um, 2.49:1, 4,064,735 um2) is routed
+to GDS with no routing violation. It read +0.016 ns of setup and +0.022 ns of
+hold at global route on a wire model fitted to sign-off extraction, and +0.63
+ns of setup in the flow's final report on nominal extraction (run
+`top-second-outline`); 17 nets stay over the router's antenna ratio, since the
+router's pass after its own antenna repair stalled and is left out. Its
+sign-off run had not ended when this was written. The last sign-off reading
+of the top is that of the first outline (run `top-base-signoff`):
 setup -1.960 ns, hold -0.0005 ns, slew, capacitance and clock-slew misses,
 with LVS, antennas, the kit's main DRC rules, equivalence, the bench,
 coverage, mutants, gate-level simulation, power and IR passing. The open items
@@ -54,8 +55,9 @@ margins. The repair stage on the routed top (`make top-eco`,
 has not been run on the second outline.
 
 `make signoff` rebuilds both levels and runs the sign-off command and the
-project's checks. A clean checkout of it was started on this outline, and its
-top reached detailed routing; it has not given a result.
+project's checks. A clean checkout of it was started on this outline and
+stopped in the top's detailed routing, at the stalled router pass; it has not
+given a result.
 
 The RTL is frozen at commit 6d569fe. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit: the
@@ -91,8 +93,8 @@ first outline (`top-base-signoff`), marked as such. Every run is recorded in
 | slice DRC, LVS, antennas, equivalence, crossings | clean | clean | slice-east-column |
 | slice utilization at placement | 52% | 51.9% | CI, `check_floorplan.py` |
 | slice die area (um2) | 760,000 at most | 758,936 | slice-east-column |
-| top sign-off | SIGNOFF PASS | not signed off: the second outline is not yet routed, and the misses stand in `signoff/pending` | top-second-outline, top-base-signoff |
-| top setup, slow corner (ns) | 0 at least | +0.016 at global route; -1.960 on the first outline | top-second-outline; top-base-signoff |
+| top sign-off | SIGNOFF PASS | not signed off: the second outline is routed but not yet judged, and the misses stand in `signoff/pending` | top-second-outline, top-base-signoff |
+| top setup, slow corner (ns) | 0 at least | +0.016 at global route, +0.63 in the flow's final report on nominal extraction; -1.960 on the first outline | top-second-outline; top-base-signoff |
 | top hold, fast corner (ns) | 0 at least | +0.022 at global route; -0.0005 on the first outline | top-second-outline; top-base-signoff |
 | top slew and capacitance misses, slow corner | none | not judged; 64 slew and 70 capacitance pins on the first outline | top-base-signoff |
 | top clock slew, typical (ps) | 150 at most | not judged; 431 on 52 pins on the first outline | top-base-signoff |
