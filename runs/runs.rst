@@ -24,7 +24,7 @@ top-eco                tcspc_top    final  -1.400     -130.8 +0.038    0      n/
 top-eco-signoff        tcspc_top    final  -0.161     -0.49  met       0      0     n/a          top_eco.rst
 slice-east-column      tcspc_slice  final  +0.721     0      +0.089    0      0     215,540      slice_east_column.rst
 top-second-outline     tcspc_top    grt    +0.016     0      +0.022    0      n/a   458,760      top_second_outline.rst
-top-second-signoff     tcspc_top    final  met        0      met       0      0     n/a          top_second_signoff.rst
+top-second-signoff     tcspc_top    final  +0.304     0      +0.044    0      0     458,760      top_second_signoff.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the

@@ -5,12 +5,21 @@ Top sign-off on the second outline
 top-second-outline (commit 8ce4b95 and its results, from 21:38 on
 2026-12-21), with the views of the slice of run slice-east-column.
 
+The run ended in 30 minutes::
+
+    figures: ... die_area_um2=4.0647e+06 ... cell_area_um2=4.5876e+05 ... power_mw=78.687 period_ns=8.3333 setup_slack_ns=0.30434 hold_slack_ns=0.04388 ...
+    SIGNOFF FAIL tcspc_top (not signed off): 25 passed; failed: antenna, slack, goals; open: clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
 The timing misses of the first outline are gone. Setup and hold pass in both
 modes at every corner, and the check asks for the pending row of the slack to
 be removed::
 
     FAIL  slack        39 of 40 items passed, 160 s
             fail pending/*: nothing fails under the pending row tcspc_top:slack: remove the row
+
+The goals check asks the same of the die-area row: the die of 4,064,735 um2 is
+within the 4,090,000 um2 allowed. Both rows are removed, so ``slack`` and
+``goals`` fail in this run only for the rows.
 
 =====================================  ===================  ===================
 check                                  first outline        second outline
@@ -22,8 +31,12 @@ pins over the capacitance limit        70                   1 (shift), same net
 clock slew at the typical corner       431 ps on 52         546 ps on 4 lock-up
                                        register-file pins   latch clock pins
 antennas                               pass                 17 nets over 200
-LVS, routing, crossings, equivalence,  pass                 pass
-bench, coverage, power
+worst setup / hold slack (ns)          -1.960 / -0.0005     +0.304 / +0.044
+die area (um2)                         4,345,589            4,064,735
+LVS, routing, main DRC rules,          pass                 pass
+crossings, equivalence, bench,
+coverage, mutants, gate-level
+simulation, power, IR
 =====================================  ===================  ===================
 
 The slew misses are all on ``_09048_``, the output of ``_28404_`` (a nand2 of

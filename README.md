@@ -30,10 +30,12 @@ hold at global route on a wire model fitted to sign-off extraction, and +0.63
 ns of setup in the flow's final report on nominal extraction (run
 `top-second-outline`); 17 nets stay over the router's antenna ratio, since the
 router's pass after its own antenna repair stalled and is left out. Its
-sign-off run (run `top-second-signoff`) meets setup and hold in both modes at
-every corner and passes LVS, routing, crossings, equivalence, the bench,
-coverage and power; it misses on 11 slew pins of one reset-bypass net, on 4
-lock-up latch clock pins over the clock-slew limit, and on 17 antenna nets.
+sign-off run (run `top-second-signoff`) meets setup (+0.304 ns) and hold
+(+0.044 ns) in both modes at every corner and the die-area goal, and passes
+LVS, routing, the kit's main DRC rules, crossings, equivalence, the bench,
+coverage, mutants, gate-level simulation, power and IR; it misses on 11 slew
+pins of one reset-bypass net, on 4 lock-up latch clock pins over the
+clock-slew limit, and on 17 antenna nets.
 The open items
 stand in `signoff/pending` with their figures and causes. The kit's extra DRC
 rules are not run at the top (`[decks] extra_rules = false`, printed by every
@@ -94,18 +96,18 @@ first outline (`top-base-signoff`), marked as such. Every run is recorded in
 | slice utilization at placement | 52% | 51.9% | CI, `check_floorplan.py` |
 | slice die area (um2) | 760,000 at most | 758,936 | slice-east-column |
 | top sign-off | SIGNOFF PASS | not signed off: the misses below stand in `signoff/pending` | top-second-signoff |
-| top setup and hold, both modes, every corner | 0 at least | met (first outline: setup -1.960, hold -0.0005) | top-second-signoff |
+| top setup / hold, both modes, every corner (ns) | 0 at least | +0.304 / +0.044 (first outline: -1.960 / -0.0005) | top-second-signoff |
 | top slew and capacitance misses | none | 11 slew pins and 1 capacitance pin (shift), all on one reset-bypass net (listed miss) | top-second-signoff |
 | top clock slew, typical (ps) | 150 at most | 546 on 4 lock-up latch clock pins of 3,855 (listed miss) | top-second-signoff |
 | top insertion from clock ports, slow, max (ns) | 5.1 at most | 4.379 (top registers, hclk) at global route | top-second-outline |
 | top clock spread, hclk, slow (ns) | 0.6 at most | 0.622 at global route (listed miss until judged) | top-second-outline |
 | hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.027 at global route | top-second-outline |
 | top hold buffers | 10% at most | 0.22% (63 buffers) at global route | top-second-outline |
-| top static IR drop | 1.0% at most | not judged; 0.10% on the first outline | top-base-signoff |
-| top LVS, routing, antennas | clean | LVS and routing clean; 17 antenna nets (listed miss) | top-second-signoff |
+| top static IR drop | 1.0% at most | passed | top-second-signoff |
+| top LVS, routing, DRC, antennas | clean | LVS, routing and the kit's main DRC rules clean, the extra rules not run at the top; 17 antenna nets (listed miss) | top-second-signoff |
 | top utilization at placement | 52% | 46.2% (listed miss) | top-second-outline |
 | die aspect ratio | about 2.5:1 | 2.49:1, 3,181.44 x 1,277.64 um | top-second-outline |
-| top die area (um2) | 4,090,000 at most | 4,064,735, not yet read by sign-off | top-second-outline |
+| top die area (um2) | 4,090,000 at most | 4,064,735 | top-second-signoff |
 | channels between slices (um) | 40 at most | 20.16 | top-second-outline |
 | nets across the middle of the die | recorded | 676 (1,109 on the first outline) | top-second-outline, `middle_crossings.py` |
 | scan chains, shift through every chain | all | 2 of 2 (slice); 8 of 8 (top) | `scan_flush.sh`, `scan_flush_top.sh` |
