@@ -103,7 +103,7 @@ first outline (`top-base-signoff`), marked as such. Every run is recorded in
 | top clock spread, hclk, slow (ns) | 0.6 at most | 0.622 at global route (listed miss until judged) | top-second-outline |
 | hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.027 at global route | top-second-outline |
 | top hold buffers | 10% at most | 0.22% (63 buffers) at global route | top-second-outline |
-| top static IR drop | 1.0% at most | passed | top-second-signoff |
+| top static IR drop | 1.0% at most | 0.12% (VDD), 0.10% (VSS) | top-second-signoff |
 | top LVS, routing, DRC, antennas | clean | LVS, routing and the kit's main DRC rules clean, the extra rules not run at the top; 17 antenna nets (listed miss) | top-second-signoff |
 | top utilization at placement | 52% | 46.2% (listed miss) | top-second-outline |
 | die aspect ratio | about 2.5:1 | 2.49:1, 3,181.44 x 1,277.64 um | top-second-outline |
