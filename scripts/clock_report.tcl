@@ -110,6 +110,20 @@ if {$level eq "tcspc_top"} {
     }
 }
 
+# clock edges, rise or fall at the source, behind the rising arrivals at a pin
+proc clock_edges {pin} {
+    set edges {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ \S+ ([\^v]) \(clock} [$path tag] -> edge]} {
+            lappend edges $edge
+        }
+    }
+    $paths finish
+    return [lsort -unique $edges]
+}
+
 # sinks and their arrivals
 set macro_kind [expr {$level eq "tcspc_top" ? "slice_pins" : "macros"}]
 set sinks [dict create]
@@ -146,7 +160,9 @@ foreach pin $candidates {
     if {![string is double -strict $early] || ![string is double -strict $late]} {
         error "no clock arrival at $name"
     }
-    if {$late > [get_property [get_clocks $clock] period] / 2} {
+    # An arrival later than half the period is no sign of inversion at the top, whose slow
+    # insertion passes 4.17 ns, so the edge is read from the tags of the rising arrival.
+    if {"^" ni [clock_edges $pin]} {
         error "$name sees an inverted $clock"
     }
     set kind [expr {[is_macro $pin] ? $macro_kind : "registers"}]
