@@ -649,7 +649,9 @@ risk                                 measured                                   
 hold at the fast corner on the       slice: hclk to tclk +0.141 ns, tclk to hclk +0.099 ns  slice-east-column, views
 tclk and hclk transfers, 4.17 ns     at extraction; clocks of the 133 and 64 crossing       report of the fast corner,
 between their closest edges          pairs within -0.050 to +0.034 ns; top: hclk to tclk    ``clock_report.sh``;
-                                     +0.266 ns and tclk to hclk +0.087 ns at global route   top-second-outline
+                                     +0.266 ns and tclk to hclk +0.087 ns at global route;  top-second-outline;
+                                     timed flat, -0.024 ns of hold at the fast corner on    ``flat_timing.sh``
+                                     the tclk to hclk transfer inside every slice (open)
 SRAM clock pins against their        the eight SRAM clock pins of a slice lie within        slice-east-column,
 address and data flops               -0.007 to +0.085 ns of the arrivals at their 88        ``clock_report.sh``
                                      neighbouring flops (fast corner, bar 0.6 ns); slice
