@@ -99,10 +99,10 @@ first outline (`top-base-signoff`), marked as such. Every run is recorded in
 | top setup / hold, both modes, every corner (ns) | 0 at least | +0.304 / +0.044 (first outline: -1.960 / -0.0005) | top-second-signoff |
 | top slew and capacitance misses | none | 11 slew pins and 1 capacitance pin (shift), all on one reset-bypass net (listed miss) | top-second-signoff |
 | top clock slew, typical (ps) | 150 at most | 546 on 4 lock-up latch clock pins of 3,855 (listed miss) | top-second-signoff |
-| top insertion from clock ports, slow, max (ns) | 5.1 at most | 4.379 (top registers, hclk) at global route | top-second-outline |
-| top clock spread, hclk, slow (ns) | 0.6 at most | 0.622 at global route (listed miss until judged) | top-second-outline |
-| hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.027 at global route | top-second-outline |
-| top hold buffers | 10% at most | 0.22% (63 buffers) at global route | top-second-outline |
+| top insertion from clock ports, slow, max (ns) | 5.1 at most | 4.243 (top registers, hclk) | top-second-signoff, `clock_report.sh` |
+| top clock skew, hclk / tclk, slow (ns) | 0.6 at most | 0.553 / 0.311 | top-second-signoff, `clock_report.sh` |
+| hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.067 | top-second-signoff, `clock_report.sh` |
+| top hold buffers | 10% at most | 0.22% (63 buffers) at global route; `hold_buffers.sh` fails on its log count (listed) | top-second-outline |
 | top static IR drop | 1.0% at most | 0.12% (VDD), 0.10% (VSS) | top-second-signoff |
 | top LVS, routing, DRC, antennas | clean | LVS, routing and the kit's main DRC rules clean, the extra rules not run at the top; 17 antenna nets (listed miss) | top-second-signoff |
 | top utilization at placement | 52% | 46.2% (listed miss) | top-second-outline |
@@ -112,7 +112,7 @@ first outline (`top-base-signoff`), marked as such. Every run is recorded in
 | nets across the middle of the die | recorded | 676 (1,109 on the first outline) | top-second-outline, `middle_crossings.py` |
 | scan chains, shift through every chain | all | 2 of 2 (slice); 8 of 8 (top) | `scan_flush.sh`, `scan_flush_top.sh` |
 | control outputs known after reset, four-state | all | 3 of 3 runs | `xcheck.sh`, CI |
-| flat timing across both levels | within 0.040 ns | not run on the second outline; 39 of 168 slice port groups over the margin on the first (listed miss) | `flat_timing.sh` |
+| flat timing across both levels | met, and within 0.040 ns of each level | setup +0.304; hold -0.024 on the tclk to hclk transfer inside every slice; 48 of 168 slice port groups over the margin (listed miss) | top-second-signoff, `flat_timing.sh` |
 | mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | CI, `signoff --only mutants` at the top |
 | coverage, lines and branches | 90% | 99.3% / 99.3% | CI, `signoff --only coverage` at the top |
 
