@@ -69,4 +69,12 @@ model tests                               13 planted faults in copies of the mod
 ``scripts/flat_timing.sh``                a timing model of the same routed slice with the   ``126 of 168 slice port groups differ by more
                                           scalar checks of ``write_timing_model``, as the    than 0.040 ns``; ``u_slice2/scan_in`` setup -0.556
                                           views stage wrote it before (``--models``)         ns flat, -0.007 ns hierarchical; FAIL
+``scripts/clock_report.sh``               the routed slice with one ev_bin register's clock  ``ev_bin[0]$_DFF_PN0_/CLK sees an inverted hclk``,
+                                          pin behind an inverter                             ``1 corners not measured``, exit 1
+                                          (tests/cases/clock_report_inverted.tcl), at the
+                                          fast corner
+``scripts/hold_buffers.py``               the top's records with a stage count line cut      ``unparsed line``; ``no stage counts``; ``ended on
+                                          short; with a stage count file that does not       RSZ-0064 without a count``, exit 1 each
+                                          exist; with no count of the stage database whose
+                                          hold repair ended on RSZ-0064
 ========================================  =================================================  ===================================================

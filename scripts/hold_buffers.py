@@ -68,11 +68,16 @@ def read_records(path):
     return parasitics, cells, buffers, paths
 
 
-def logged_insertions(folders, database):
+def logged_insertions(folders, database, stage_counts=None):
     """Hold buffers that repair_timing reported in the logs of the database's stage and those before it.
 
     FOLDERS holds one log folder, or several joined by ':' for a variant built on another's
-    result, such as the top's repair stage on the routed flow."""
+    result, such as the top's repair stage on the routed flow.
+
+    A hold repair that ends on RSZ-0064 (not every check repaired within the margin) prints
+    no RSZ-0032 count. Such a stage is counted from STAGE_COUNTS instead, the hold buffers
+    in the database that the stage wrote less those in the database of the logged stage
+    before it, and the summary names it so."""
     stage = stage_of(database)
     if stage is None:
         raise Unreadable(f"{database} names no flow stage")
@@ -84,13 +89,49 @@ def logged_insertions(folders, database):
             raise Unreadable(f"no flow logs up to stage {stage} in {folder}")
         logs += found
     counts = {}
+    previous = 0
     for path in logs:
+        logged = 0
+        repaired = False
+        unfinished = False
         with open(path, errors="replace") as log:
             for line in log:
                 found = re.search(r"RSZ-0032\] Inserted (\d+) hold buffers", line)
                 if found:
-                    name = os.path.join(os.path.basename(os.path.dirname(path)), os.path.basename(path))
-                    counts[name] = counts.get(name, 0) + int(found.group(1))
+                    logged += int(found.group(1))
+                    repaired = True
+                elif "RSZ-0064]" in line:
+                    unfinished = True
+        name = os.path.join(os.path.basename(os.path.dirname(path)), os.path.basename(path))
+        stem = os.path.splitext(os.path.basename(path))[0]
+        in_database = (stage_counts or {}).get(stem)
+        if unfinished:
+            if in_database is None:
+                raise Unreadable(f"{name}: a hold repair ended on RSZ-0064 without a count, "
+                                 f"and no count of the stage's database {stem}.odb was given")
+            counts[name + " (from the databases)"] = in_database - previous
+            previous = in_database
+        elif repaired:
+            counts[name] = logged
+            previous = in_database if in_database is not None else previous + logged
+        elif in_database is not None:
+            previous = in_database
+    return counts
+
+
+def read_stage_counts(path):
+    """STAGE COUNT lines from scripts/hold_stage_counts.tcl."""
+    counts = {}
+    if path is None:
+        return counts
+    if not os.path.isfile(path):
+        raise Unreadable(f"no stage counts {path}")
+    with open(path) as lines:
+        for line_number, line in enumerate(lines, 1):
+            fields = line.split()
+            if len(fields) != 3 or fields[0] != "stage_count" or not fields[2].isdigit():
+                raise Unreadable(f"{path}:{line_number}: unparsed line: {line.strip()}")
+            counts[fields[1]] = int(fields[2])
     return counts
 
 
@@ -113,6 +154,7 @@ def main():
     parser.add_argument("logs", help="the flow's log folder, or several joined by ':'")
     parser.add_argument("bar", type=float, help="largest share of the standard-cell area, in percent")
     parser.add_argument("report")
+    parser.add_argument("--stage-counts", help="hold buffers in each stage's database, from hold_stage_counts.tcl")
     parser.add_argument("records", nargs="+", help="CORNER:MODE:FILE")
     arguments = parser.parse_args()
 
@@ -129,7 +171,7 @@ def main():
             for mode, (_, cells, found, _) in modes.items():
                 if found.keys() != buffers.keys() or cells[0] != cell_count:
                     raise Unreadable(f"{corner} {mode} read another database")
-        logged = logged_insertions(arguments.logs, arguments.database)
+        logged = logged_insertions(arguments.logs, arguments.database, read_stage_counts(arguments.stage_counts))
     except Unreadable as error:
         lines.append(f"FAIL hold_buffers {arguments.level}: {error}")
         finish(arguments.report, lines)

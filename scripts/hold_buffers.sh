@@ -135,4 +135,21 @@ for session in "${sessions[@]}"; do
     fi
 done
 
-python3 scripts/hold_buffers.py "$level" "$odb" "$logs" "$bar" "$report" "${sessions[@]}"
+# A hold repair that ends on RSZ-0064 prints no count, so the hold buffers in the database
+# that its stage wrote are counted instead.
+stage_counts=$out/hold_stage_counts.txt
+: > "$stage_counts"
+for dir in "${log_dirs[@]}"; do
+    results_dir=${dir/\/logs\//\/results\/}
+    for log in $(grep -l 'RSZ-0064\]' "$dir"/*.log 2> /dev/null); do
+        stem=$(basename "$log" .log)
+        database=$results_dir/$stem.odb
+        [ -f "$database" ] || fail "the hold repair in $log ended on RSZ-0064, and there is no $database to count"
+        line=$(HOLD_STAGE_DATABASE=$database timeout 600 openroad -no_splash -threads 1 -exit scripts/hold_stage_counts.tcl 2>&1 |
+            grep -E '^stage_count ')
+        [ -n "$line" ] || fail "no hold buffer count from $database"
+        echo "$line" >> "$stage_counts"
+    done
+done
+
+python3 scripts/hold_buffers.py "$level" "$odb" "$logs" "$bar" "$report" --stage-counts "$stage_counts" "${sessions[@]}"

@@ -47,10 +47,12 @@ def read_report(folder):
         raise Unreadable(f"{path} is the report of {level}, which is no level of the design")
     stages = []
     for entry in found["logged"][1].split(", "):
-        match = re.match(r"^(?:[^ ]*/)?(\d+_[0-9a-z_]+)\.log (\d+)$", entry)
+        # a stage whose hold repair ended on RSZ-0064 is counted from its database
+        match = re.match(r"^(?:[^ ]*/)?(\d+_[0-9a-z_]+)\.log( \(from the databases\))? (\d+)$", entry)
         if not match:
             raise Unreadable(f"{path}: unparsed flow log entry '{entry}'")
-        stages.append((match.group(1), int(match.group(2))))
+        stage = match.group(1) + (" (counted in its database)" if match.group(2) else "")
+        stages.append((stage, int(match.group(3))))
     return {"level": level, "database": found["database"][0], "digest": found["digest"][0],
             "logged": int(found["logged"][0]), "stages": stages, "verdict": found["verdict"][0]}
 
