@@ -11,6 +11,16 @@ create_clock -name tclk -period $tclk_period [get_ports tclk]
 set_clock_uncertainty -setup [expr {0.03 * $tclk_period}] [get_clocks tclk]
 set_clock_uncertainty -hold 0.05 [get_clocks tclk]
 
+# transfers between hclk and tclk
+# At the top the two clocks reach the slice's pins through trees of their own, about 2.75 ns
+# long at the slow corner. Different clocks share no path, so the 5% derates take the
+# launching tree early and the capturing one late with nothing given back, and flat timing
+# reads a transfer between them up to 0.33 ns worse than this level's own analysis does,
+# at the slow corner (specification, section Flat and hierarchical timing). The slice holds
+# these transfers with 0.35 ns beyond the clocks' own 0.05 ns.
+set_clock_uncertainty -hold 0.40 -from [get_clocks tclk] -to [get_clocks hclk]
+set_clock_uncertainty -hold 0.40 -from [get_clocks hclk] -to [get_clocks tclk]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -5,6 +5,9 @@ create_clock -name hclk -period $shift_period [get_ports hclk]
 create_clock -name tclk -period $shift_period [get_ports tclk]
 set_clock_uncertainty -setup 1.2 [get_clocks {hclk tclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {hclk tclk}]
+# the offset of the two clock pins, as in the functional constraints
+set_clock_uncertainty -hold 0.40 -from [get_clocks tclk] -to [get_clocks hclk]
+set_clock_uncertainty -hold 0.40 -from [get_clocks hclk] -to [get_clocks tclk]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -139,11 +139,13 @@ foreach inst [$block getInsts] {
         continue
     }
     set hold_area [expr {$hold_area + $area}]
+    # a buffer on the paths of two groups gives a path end in each, and the first is taken
     set path [find_timing_paths -through [get_pins [$inst getName]/X] -corner fast -path_delay min]
     if {![llength $path]} {
         dict incr kinds "no timed path"
         continue
     }
+    set path [lindex $path 0]
     set endpoint [sta::sta_to_db_pin [$path pin]]
     set source [get_full_name [lindex [[$path path] pins] end]]
     set target [get_name [$path target_clk]]
