@@ -121,6 +121,20 @@ slew at a clock pin against the 0.1 ns assumed     0.018 ns    0.04 ns of slew o
                                                                0.45 ns per ns at the slow corner
 =================================================  ==========  ===============================================
 
+Transfers between ``hclk`` and ``tclk`` inside a slice cross no port, but their
+clocks do. At the top each clock reaches the slice's pins through a tree of its
+own, about 2.75 ns long at the slow corner and 1.1 ns at the fast one. The two
+clocks share no path, so the 5% derates take the launching tree early and the
+capturing one late and give nothing back. Timed flat on the second outline, the
+hold of ``f2_bin[3]`` to ``ev_bin[24]`` read 0.33 ns worse than the slice's own
+analysis at the slow corner and 0.12 ns worse at the fast one, -0.024 ns at
+worst (runs top-second-signoff and slice-east-column). The slice therefore holds
+its transfers between the two clocks with 0.40 ns of uncertainty in both
+directions and in both modes, 0.35 ns beyond the clocks' own 0.05 ns. The
+slice's flow then inserts 665 hold cells, 4.92% of its standard-cell area, 335
+of them on these transfers (global-route report of the slice flow at commit
+6e1ccec).
+
 The following differences exceed the margin. Each is a property of the
 readings, not of a path, and the check reports them until they are removed.
 
