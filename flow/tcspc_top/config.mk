@@ -119,7 +119,11 @@ export HOLD_SLACK_MARGIN = 0.08
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/report_stage.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+# The global router's own antenna repair mends most nets with jumpers, layer changes in its
+# guides that the detailed router need not take: 41 jumpers went in on 35 nets, and 17 nets
+# broke the rule in the routed top. post_global_route.tcl repairs with diodes alone.
+export SKIP_ANTENNA_REPAIR = 1
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

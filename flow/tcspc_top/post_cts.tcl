@@ -274,6 +274,40 @@ foreach clock {hclk tclk} {
     utl::info FLW 981 [format "%s balanced: registers %.3f ns, slice pins %.3f ns, slice registers %.3f ns" $clock \
         [clock_mean $register_pins $clock $corner] $pins [expr {$pins + [dict get $insertion $clock]}]]
 }
+
+# lock-up latches far from their clock's driver
+# The tree builder hangs the few sinks of a small tree on the leaf nets of its first split:
+# the four lock-up latches on tclk, 0.8 to 2.2 mm apart, shared one buf_8 and reached 546 ps
+# of clock slew. A latch whose clock pin lies more than 250 um from its driver gets a buffer
+# of its own beside it on the same net, which restores the edge for the latch alone. A run
+# of repeaters from the driver instead made the edge 0.57 ns later, and hold repair in shift
+# then strung over 190 buffers on the slices' scan outputs without mending the latch's input.
+set latch_reach [expr {round(250 * $micron)}]
+set latch_buffers 0
+set latch_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} {
+        continue
+    }
+    set pin [$inst findITerm GATE_N]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 968 "lock-up latch [$inst getName] has no clock"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set from [$driver getBBox]
+    set to [$pin getBBox]
+    if {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter]) <= $latch_reach} {
+        continue
+    }
+    $pin disconnect
+    $pin connect [clock_buffer $block $latch_master [$to xCenter] [$to yCenter] [$inst getName]_clock $net]
+    incr latch_buffers
+}
+utl::info FLW 967 "$latch_buffers lock-up latches given a clock buffer of their own"
 detailed_placement
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
