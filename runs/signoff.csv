@@ -5,18 +5,18 @@ tcspc_slice,bench_one_bank_events_per_cycle,1
 tcspc_slice,bench_page_drain_cycles,2048
 tcspc_slice,bench_traffic_end_ns,187835
 tcspc_slice,bench_traffic_start_ns,21148
-tcspc_slice,cell_area_um2,215540
+tcspc_slice,cell_area_um2,220972
 tcspc_slice,core_area_um2,743750
 tcspc_slice,die_area_um2,758936
 tcspc_slice,excepted_endpoints,0
 tcspc_slice,exceptions,3
-tcspc_slice,hold_slack_ns,0.088718
+tcspc_slice,hold_slack_ns,0.093061
 tcspc_slice,period_ns,8.33333
-tcspc_slice,power_mw,12.7508
-tcspc_slice,setup_slack_ns,0.721055
+tcspc_slice,power_mw,12.8472
+tcspc_slice,setup_slack_ns,0.634945
 tcspc_slice,synth_cells,14154
 tcspc_slice,timed_endpoints,7294
-tcspc_slice,wire_length_um,610067
+tcspc_slice,wire_length_um,629512
 tcspc_top,bench_dropped_events,0
 tcspc_top,bench_events_per_cycle,3.2
 tcspc_top,bench_one_bank_events_per_cycle,1
