@@ -25,6 +25,7 @@ top-eco-signoff        tcspc_top    final  -0.161     -0.49  met       0      0 
 slice-east-column      tcspc_slice  final  +0.721     0      +0.089    0      0     215,540      slice_east_column.rst
 top-second-outline     tcspc_top    grt    +0.016     0      +0.022    0      n/a   458,760      top_second_outline.rst
 top-second-signoff     tcspc_top    final  +0.304     0      +0.044    0      0     458,760      top_second_signoff.rst
+slice-transfer-margin  tcspc_slice  final  +0.635     0      +0.093    0      0     220,972      slice_transfer_margin.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the
