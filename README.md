@@ -158,24 +158,25 @@ compiles its own Verilator build of the top's bench. The bench keeps the
 variables of its forked marker loop at module level, so that Verilator inlines
 it. With them local to their task, one C++ file of the bench took about 25
 minutes to compile in every build and CI took 34 minutes. A fresh clone of
-commit a77d229, run through `.ci/run` with an empty HOME and `CI_JOBS=6` on a
-machine shared with a top flow run, gave 12 passed, 0 failed in 15 minutes.
+commit 30bc32a, run through `.ci/run` with an empty HOME and `CI_JOBS=6` on a
+machine shared with the slice's flow run of `make signoff`, gave 12 passed, 0
+failed in 7 min 48 s.
 
 | step | lane | seconds |
 |---|---|---|
-| `top-mutants` | function | 895 |
-| `top-coverage` | function | 328 |
-| `top-function` | function | 291 |
-| `slice-function` | function | 290 |
-| `slice-place` | flow | 298 |
-| `slice-floorplan-check` | flow | 2 |
-| `slice-early` | flow | 21 |
-| `top-synth` | flow | 70 |
-| `top-early` | flow | 36 |
-| `model-tests` | test | 18 |
-| `unit-benches` | test | 138 |
-| `reset-xcheck` | test | 43 |
-| whole run | | 895 |
+| `top-mutants` | function | 461 |
+| `top-coverage` | function | 159 |
+| `top-function` | function | 141 |
+| `slice-function` | function | 140 |
+| `slice-place` | flow | 123 |
+| `slice-floorplan-check` | flow | 1 |
+| `slice-early` | flow | 10 |
+| `top-synth` | flow | 39 |
+| `top-early` | flow | 16 |
+| `model-tests` | test | 6 |
+| `unit-benches` | test | 61 |
+| `reset-xcheck` | test | 13 |
+| whole run | | 468 |
 
 | target | does |
 |---|---|
