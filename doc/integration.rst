@@ -139,7 +139,9 @@ one slice chain (chain 0 of a slice on ``hclk``, chain 1 on ``tclk``), leave
 it through a lock-up latch and run on through a share of the top's own
 registers, changing clock only through a further lock-up latch. A lock-up
 latch (``sg13g2_dllrq_1``) is open while its clock is low and is clocked by
-the launching side. Every chain ends on an ``hclk`` register. Shift runs with
+the launching side. A lock-up latch on a clock net that reaches more than
+250 um from its driver gets a clock buffer of its own beside it, so that its
+clock pin keeps within the clock slew limit. Every chain ends on an ``hclk`` register. Shift runs with
 ``scan_en`` and ``test_mode`` at 1 and the 40 ns tester clock on all four
 clock ports, and the tester holds ``rst_n`` high during shift, because every
 reset follows it in ``test_mode``.

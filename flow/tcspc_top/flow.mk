@@ -28,7 +28,7 @@ TOP_PLACE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/rel
 TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_COMMON)/post_cts.tcl \
 	$(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS)
 TOP_GRT_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/post_global_route.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_VIEWS)
-TOP_ROUTE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_VIEWS)
+TOP_ROUTE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/route_antennas.tcl $(TOP_VIEWS)
 TOP_FILL_INPUTS = $(TOP_FLOW)/config.mk
 TOP_FINAL_INPUTS = $(TOP_FLOW)/config.mk $(SLICE_VIEW_DIR)/tcspc_slice.gds $(SLICE_VIEW_DIR)/tcspc_slice_typ.lib
 TOP_VIEWS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/write_views.tcl \
@@ -106,12 +106,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_ORFS) do-grt
 
-# The router's pass after its own antenna repair stalled in one worker's maze search for
-# over 45 minutes on the second outline, after the first pass had ended clean. Antennas are
-# repaired at global route and by the diodes at the slices' pins, and sign-off's antenna
-# check judges what is left.
+# The router's pass after its own antenna repair, in the same session, stalled in one
+# worker's maze search for over 45 minutes on the second outline, after the first pass had
+# ended clean. The first route is therefore kept as 5_2_route_first.odb, and the antennas
+# that it leaves are repaired and routed again in a session of its own
+# (route_antennas.tcl), which writes 5_2_route.odb.
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route
+	rm -f $(TOP_RESULTS)/5_2_route_first.odb
 	$(TOP_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_first.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas
+	test -f $(TOP_RESULTS)/5_2_route.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/fill
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -278,10 +278,13 @@ foreach clock {hclk tclk} {
 # lock-up latches far from their clock's driver
 # The tree builder hangs the few sinks of a small tree on the leaf nets of its first split:
 # the four lock-up latches on tclk, 0.8 to 2.2 mm apart, shared one buf_8 and reached 546 ps
-# of clock slew. A latch whose clock pin lies more than 250 um from its driver gets a buffer
-# of its own beside it on the same net, which restores the edge for the latch alone. A run
-# of repeaters from the driver instead made the edge 0.57 ns later, and hold repair in shift
-# then strung over 190 buffers on the slices' scan outputs without mending the latch's input.
+# of clock slew. A latch on a clock net that reaches more than 250 um from its driver, to
+# the latch or to any other sink, gets a buffer of its own beside it on the same net, which
+# restores the edge for the latch alone. Judged by the latch's own distance alone, a latch
+# 136 um from its driver on a net that ran on to three other latches' buffers, 0.8 to
+# 1.6 mm away, kept 267 ps of slew (release run). A run of repeaters from the driver
+# instead made the edge 0.57 ns later, and hold repair in shift then strung over 190
+# buffers on the slices' scan outputs without mending the latch's input.
 set latch_reach [expr {round(250 * $micron)}]
 set latch_buffers 0
 set latch_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -300,7 +303,15 @@ foreach inst [$block getInsts] {
     }
     set from [$driver getBBox]
     set to [$pin getBBox]
-    if {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter]) <= $latch_reach} {
+    set reach 0
+    foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} {
+            continue
+        }
+        set box [$sink getBBox]
+        set reach [expr {max($reach, abs([$from xCenter] - [$box xCenter]) + abs([$from yCenter] - [$box yCenter]))}]
+    }
+    if {$reach <= $latch_reach} {
         continue
     }
     $pin disconnect
