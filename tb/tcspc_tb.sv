@@ -1767,6 +1767,8 @@ module tcspc_tb #(
     write_register(REG_STATUS, 32'd1 << STATUS_CFG_ERROR);
     check_register(REG_STATUS, 1'b1);
 
+    timebase_reads();
+
     correction_edges();
     scale_clamp();
   endtask
@@ -1815,6 +1817,38 @@ module tcspc_tb #(
     if (values[1][STATUS_CFG_ERROR] !== 1'b0) begin
       fail($sformatf("STATUS reads %08h after a write of 1 to cfg_error", values[1]));
     end
+  endtask
+
+  // A read request carries a data field that nothing may take. Reads of TIMEBASE whose field
+  // holds another period, each after a write whose data would be one too, must leave the
+  // period that CHANNEL writes are checked against.
+  task automatic timebase_reads();
+    int addresses [$];
+    logic [31:0] value;
+    bit lost;
+    write_register(REG_TIMEBASE, timebase(2500));
+
+    // a shift legal only under the period in the read's field
+    write_register(REG_ENABLE, 32'hffff_ffff);
+    u_ring.access(1'b0, REG_TIMEBASE, timebase(4095), value, lost);
+    if (lost) begin
+      fail("read of TIMEBASE with a data field lost");
+    end else if (value !== timebase(2500)) begin
+      fail($sformatf("TIMEBASE read with %08h in its data field reads %08h, expected %08h", timebase(4095), value, timebase(2500)));
+    end
+    rejected_channel_write(22, channel_setting(3000, 12, 34));
+
+    // a shift legal under the period written, not under the one in the read's field
+    write_register(REG_OVERRUN, 32'h0000_0005);
+    u_ring.access(1'b0, REG_TIMEBASE, timebase(5), value, lost);
+    if (lost) begin
+      fail("read of TIMEBASE with a data field lost");
+    end else if (value !== timebase(2500)) begin
+      fail($sformatf("TIMEBASE read with %08h in its data field reads %08h, expected %08h", timebase(5), value, timebase(2500)));
+    end
+    write_register(REG_CHANNEL + 23, channel_setting(2499, 7, 99));
+    addresses = {REG_CHANNEL + 23, REG_TIMEBASE, REG_STATUS};
+    check_registers(addresses, 1'b1);
   endtask
 
   // corrected times at the edges of the one-step correction on every channel, at periods short
