@@ -40,3 +40,39 @@ mutants aside did not finish on a design of this size.
 The ten bench runs take 24 s together in the sign-off runner. The bench and
 mutation checks took 1,602 s and 1,943 s on a loaded machine, most of it
 Verilator's compile of the bench.
+
+Survivors after the register-file split
+---------------------------------------
+
+With ``QUEUE_DEPTH`` 2 and the register file in sections, the mutation check
+draws other mutants. In CI on commit 30bc32a and in the sign-off run
+release-first it caught 28 of 30 over all modules and 18 of 20 in control
+logic, with four survivors::
+
+    note: survivor 8 (all): rtl/clock_gate.sv:8: g_bank[0].u_alloc.u_arbiter.clk inverted at pin CLK of u_queue_registers.g_word[5].u_gate.u_gate
+    note: survivor 10 (all): rtl/drain_ctrl.sv:89: u_drain_ctrl.dr_addr is never reset
+    note: survivor 101 (control): rtl/page_unit.sv:73: u_slice0.u_page_unit0.u_sram_hi.read_enable stuck at 1
+    note: survivor 102 (control): rtl/register_file.sv:111: 'decode & access_write' stuck at 1 in 'decode & access_write & (access_address == 10'h023)', in the logic of u_ring_master.u_registers.period_write
+
+Survivors 10 and 101 are the two of the earlier draw under new numbers.
+For survivor 102 the bench gained a test in ``test=config``: TIMEBASE is read
+with another period in the request's data field, after writes whose data
+would also be a period, and CHANNEL writes that are legal under only one of
+the two periods must then be refused or accepted by the period written. The
+bench sends every other read with a zero data field. The test passes on the
+design, and it also passes with the mutant edited into the RTL by hand, and
+the survivor stays. A trace of the period copy with the mutant in place shows
+why: during a read of TIMEBASE the copy takes the read's data field, and the
+read's return, which carries the period, loads it again about four ``hclk``
+cycles later, before the response leaves the ring master. The copy is read
+only while a CHANNEL write is decoded, and ring accesses are never
+overlapped, so no port sees the difference.
+
+Survivor 8 clocks the window fields of channel 5 (the word ``g_word[5]`` of
+the queue registers) on the falling edge, so a written window takes effect
+half a cycle earlier with the same data. The Interface document, section
+Registers, leaves either window in force until the first bit of the
+write's response, which comes at least about 12 ``hclk`` cycles after the
+load, so no test of the specified behaviour can see it.
+
+All four survivors stay listed as weaknesses of the bench.
