@@ -11,5 +11,6 @@ spectral FLIM detector chip, built in IHP SG13G2.
    interface
    design_review
    integration
+   hold_fix
    formal_models
    cycle_model
