@@ -190,9 +190,21 @@ it.
 What was not checked
 --------------------
 
-The top is not signed off. Its open items stand in ``signoff/pending`` with
-their figures and causes, and the hand-off views are those of the flow's
-routed layout.
+Both levels pass the sign-off command in release 1.0 (run release-1.0), and
+the views are built from the databases that it judged. Three of the project's
+own bars at the top are missed and stand in ``signoff/pending``: the top's
+utilization (46.3% against 52%), its clock skew at the slow corner (0.666 ns
+on ``tclk``, where five lock-up latches are among the nine sinks, and 0.654 ns
+on ``hclk`` between the top's registers and the slices', against 0.6 ns), and
+the agreement of flat and hierarchical timing within 0.040 ns on 42 of 168
+slice port groups. The slice's timing models are the ones the top was closed
+on, and ``scripts/flat_timing.sh`` shows where they differ from flat timing.
+Flat timing itself meets setup and hold at every corner in both modes.
+
+The kit's stricter antenna deck was not run on the top's GDS. The top's
+antennas are judged by the sign-off command, which reads no antenna values for
+the slice's inputs, so every slice input and every gate that a slice drives
+carries a diode of its own.
 
 The kit's extra DRC rules are not run at the top. Two of their decks (the
 front-end rules and the latch-up distances) ran on the whole die for nearly

@@ -131,9 +131,9 @@ analysis at the slow corner and 0.12 ns worse at the fast one, -0.024 ns at
 worst (runs top-second-signoff and slice-east-column). The slice therefore holds
 its transfers between the two clocks with 0.40 ns of uncertainty in both
 directions and in both modes, 0.35 ns beyond the clocks' own 0.05 ns. The
-slice's flow then inserts 665 hold cells, 4.92% of its standard-cell area, 335
-of them on these transfers (global-route report of the slice flow at commit
-6e1ccec).
+slice's flow then inserts 665 hold cells, 4.91% of its standard-cell area, 335
+of them on these transfers, and flat timing reads a hold slack of +0.061 ns
+over the whole design (run release-1.0).
 
 The following differences exceed the margin. Each is a property of the
 readings, not of a path, and the check reports them until they are removed.
@@ -144,11 +144,12 @@ readings, not of a path, and the check reports them until they are removed.
 - A port budget counts from the mean clock arrival at the registers. The top's
   sign-off counts its own registers only, and flat timing counts the slices'
   too. On ``tclk``, whose registers are nearly all in the slices, the two means
-  differ by about 0.14 ns, which moves every ``tdc_*`` path and the ``tclk``
-  scan inputs by that much.
+  differ, which moves every ``tdc_*`` path and the ``tclk`` scan inputs. In
+  run release-1.0, where five of the top's nine ``tclk`` sinks are lock-up
+  latches, the ``tdc_*`` paths of every slice differ by 0.17 to 0.19 ns.
 - The model is written from the functional constraints. In shift mode the
   resets ``hrst_n`` and ``trst_n`` take the ``test_mode`` bypass, which is
-  0.94 ns longer, so the top's reading of these paths is optimistic by that
+  0.95 ns longer, so the top's reading of these paths is optimistic by that
   much against about 25 ns of slack.
 - Hold on ``scan_in[0]`` of ``u_slice0`` reads 0.07 to 0.10 ns worse in the
   top's reading at every corner. The cause has not been found.
@@ -651,31 +652,29 @@ are not gated and are balanced against the P1 and P3 registers.
 Known risks
 -----------
 
-Each risk that the requirements name is closed by a measured figure. The
-slice's figures come from its sign-off run and the project's checks on the
-second outline (run slice-east-column). The top of the second outline has
-figures only from global route so far (run top-second-outline), read on the
-wire model fitted to extraction, and the table says so.
+Each risk that the requirements name is closed by a measured figure from run
+release-1.0, the sign-off run of release 1.0, and the project's checks in it.
 
 ===================================  =====================================================  ============================
 risk                                 measured                                               run
 ===================================  =====================================================  ============================
-hold at the fast corner on the       slice: hclk to tclk +0.141 ns, tclk to hclk +0.099 ns  slice-east-column, views
-tclk and hclk transfers, 4.17 ns     at extraction; clocks of the 133 and 64 crossing       report of the fast corner,
-between their closest edges          pairs within -0.050 to +0.034 ns; top: hclk to tclk    ``clock_report.sh``;
-                                     +0.266 ns and tclk to hclk +0.087 ns at global route;  top-second-outline;
-                                     timed flat, -0.024 ns of hold at the fast corner on    ``flat_timing.sh``
-                                     the tclk to hclk transfer inside every slice (open)
-SRAM clock pins against their        the eight SRAM clock pins of a slice lie within        slice-east-column,
-address and data flops               -0.007 to +0.085 ns of the arrivals at their 88        ``clock_report.sh``
-                                     neighbouring flops (fast corner, bar 0.6 ns); slice
-                                     hold +0.089 ns on an SRAM write enable
-scan chains across four domains      2 of 2 slice chains flushed on the final netlist; the  ``scan_flush.sh``;
-and every slice boundary             top's eight chains, with 11 lock-up latches, flushed   top-routed,
-                                     on the first outline, not yet on the second            ``scan_flush_top.sh``
-single-cycle increment-and-forward   slice setup +0.721 ns at the slow corner, on the SRAM  slice-east-column;
-loop and allocation grant            read data into P3; the top's allocation loop +0.016    top-second-outline
-                                     ns at global route
+hold at the fast corner on the       slice: hclk to tclk +0.137 ns, tclk to hclk +0.093 ns  release-1.0, slice views
+tclk and hclk transfers, 4.17 ns     at extraction with 0.40 ns of uncertainty on these     report of the fast corner,
+between their closest edges          transfers; clocks of the 133 and 64 crossing pairs     ``clock_report.sh``;
+                                     within -0.127 to +0.073 ns; top: hold +0.050 ns at     sign-off of the top;
+                                     the fast corner over every path, and the crossing      ``flat_timing.sh``
+                                     pair within 0.125 ns; timed flat, hold +0.061 ns
+SRAM clock pins against their        the eight SRAM clock pins of a slice lie within        release-1.0,
+address and data flops               -0.006 to +0.089 ns of the arrivals at their 88        ``clock_report.sh``
+                                     neighbouring flops (fast corner, bar 0.6 ns); 76
+                                     hold cells on SRAM paths in the slice
+scan chains across four domains      2 of 2 slice chains and 8 of 8 top chains, with 11     release-1.0,
+and every slice boundary             lock-up latches, flushed on the final netlists;        ``scan_flush.sh``,
+                                     shift setup +13.162 ns and hold +0.050 ns at the top   ``scan_flush_top.sh``
+single-cycle increment-and-forward   slice setup +0.635 ns at the slow corner; the top's    release-1.0
+loop and allocation grant            worst setup +0.240 ns (a scan input in the
+                                     functional mode), the allocation loop +0.505 ns at
+                                     global route
 14 hclk cycles from the TDC port     11 cycles                                              ``tb/unit/latency_tb.sv``
 to the bin without contention
 ===================================  =====================================================  ============================
