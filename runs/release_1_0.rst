@@ -44,8 +44,11 @@ Sign-off
 The top failed only its record, which still held the figures of the second
 outline. ``signoff run signoff/tcspc_top.toml --record`` on the same databases
 wrote the new figures (``SIGNOFF PASS tcspc_top: 30 passed; not applicable:
-frozen, rebuilt, faults, record``), and the release runs followed with the
-release bars at both levels; their verdicts are in the README.
+frozen, rebuilt, faults, record``). Both levels were then run with the
+release bars on the same databases, the lock compared::
+
+    SIGNOFF PASS tcspc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tcspc_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 ========================================  ===========  ===========
 figure                                    slice        top

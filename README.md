@@ -10,73 +10,78 @@ stream. The design has two levels, four hardened slices (`tcspc_slice`, eight
 front ends and a bank of four 512x16 two-port SRAMs each) under the top
 (`tcspc_top`, queues, crossbar, page swap, drain, readout and register ring).
 
-![tcspc_top at global route](runs/tcspc_top_second_outline.png)
+![tcspc_top, routed](runs/tcspc_top_release.png)
 
-The top on its second outline at global route: the four slices in a row along
-the north edge, the top's logic in the strip below them (colours by module,
-queues and allocators in the middle), and the keep-out for the process and
-temperature monitor in the south-east corner. Run `top-second-outline` in
-`runs/`; the routed slice alone is `runs/tcspc_slice_east_column.png`, and
-`runs/tcspc_top_second_outline_congestion.png` is the top's global-route
-congestion.
+The routed top of release 1.0: the four slices in a row along the north edge,
+the top's logic in the strip below them (colours by module, queues and
+allocators in the middle), and the keep-out for the process and temperature
+monitor in the south-east corner (run `release-1.0` in `runs/`).
 
-**Status: the slice is signed off, the top is not.** The slice of the second
-outline (775.20 x 979.02 um, its SRAM column on the east edge) ends its whole
-`signoff` run in SIGNOFF PASS (29 checks, run `slice-east-column`), with
-`QUEUE_DEPTH` 2 and the register file in sections in its bench. The top on
-the second outline (3,181.44 x 1,277.64 um, 2.49:1, 4,064,735 um2) is routed
-to GDS with no routing violation. It read +0.016 ns of setup and +0.022 ns of
-hold at global route on a wire model fitted to sign-off extraction, and +0.63
-ns of setup in the flow's final report on nominal extraction (run
-`top-second-outline`); 17 nets stay over the router's antenna ratio, since the
-router's pass after its own antenna repair stalled and is left out. Its
-sign-off run (run `top-second-signoff`) meets setup (+0.304 ns) and hold
-(+0.044 ns) in both modes at every corner and the die-area goal, and passes
-LVS, routing, the kit's main DRC rules, crossings, equivalence, the bench,
-coverage, mutants, gate-level simulation, power and IR; it misses on 11 slew
-pins of one reset-bypass net, on 4 lock-up latch clock pins over the
-clock-slew limit, and on 17 antenna nets.
-The open items
-stand in `signoff/pending` with their figures and causes. The kit's extra DRC
-rules are not run at the top (`[decks] extra_rules = false`, printed by every
-run): two of their decks ran on the whole die for nearly three hours without
-ending. The slice's runs include them; the top's own logic has not been
-checked against them.
+## Release 1.0
 
-The second outline changed the top's structure where the first one failed.
-The register file lies in six sections beside the logic that uses them,
-reached over a registered write bus, so that each clock gate sits with its
-registers. `QUEUE_DEPTH` is 2, the value that the specification's sizing rule
-gives; it loses 1.9e-4 of events with random bins and 3.0e-2 with Poisson
-arrivals at 3.2 events per hclk cycle, and none in the rotation workload
-(Specification, section Data flow and latency), a known weakness of the
-chosen depth. The flow estimates wires with a model fitted to sign-off's
-extraction (`runs/wire_rc_calibration.rst`) and repairs with the slice's
-margins. The repair stage on the routed top (`make top-eco`,
-`runs/top_eco.rst`) now reads the same slack as sign-off on the same wires; it
-has not been run on the second outline.
+Release 1.0 is tagged `v1.0`. Its layout, views and figures all come from run
+`release-1.0`: `make signoff` on a fresh clone of commit da103a3 with an empty
+build folder (`runs/release_1_0.rst`). The commits after da103a3 change only
+the bench, the documents and the record, and `make views` on the release
+commit in that clone rebuilt no stage.
 
-`make signoff` rebuilds both levels and runs the sign-off command and the
-project's checks. A clean checkout of it was started on this outline and
-stopped in the top's detailed routing, at the stalled router pass; it has not
-given a result.
+| level | `signoff run` | verdict |
+|---|---|---|
+| `tcspc_slice` | whole run in `make signoff` | SIGNOFF PASS, 30 passed |
+| `tcspc_slice` | `--release` | SIGNOFF PASS, 30 passed |
+| `tcspc_top` | whole run in `make signoff` | SIGNOFF FAIL on `record` alone, which held the second outline's figures |
+| `tcspc_top` | `--record` on the same databases | SIGNOFF PASS, 30 passed, record written |
+| `tcspc_top` | `--release` | SIGNOFF PASS, 31 passed (record compared) |
+
+**Closed.** Both levels pass every check of the sign-off command, with the
+die-area goals and the record: timing in both modes at every corner, slew,
+capacitance and fanout, clock slew and port skew, antennas, LVS, routing, the
+kit's DRC rules (the main rules only at the top), crossings, equivalence, the
+bench, coverage, mutants, gate-level simulation, power and IR. The hand-off
+views are built by make (below), the hold-fix summary is in `doc/hold_fix.rst`
+and the integration notes in `doc/integration.rst`.
+
+**Open.** Three of the project's own bars at the top are missed and stand in
+`signoff/pending` with their figures and causes:
+
+- Top utilization is 46.3% against 52%. The keep-out needs a strip of 260 um,
+  and the top's cells fill 52% of a strip of about 250 um, so the target
+  cannot be met at this depth and register-file split (two outlines tried).
+- The top's clock skew is 0.666 ns on `tclk` and 0.654 ns on `hclk` at the
+  slow corner (bar 0.6, `scripts/clock_report.sh`). Five lock-up latches
+  0.8 to 2.2 mm apart share one net of the `tclk` tree. On `hclk` the flow
+  balanced the top's registers against the midpoint of the slice model's
+  clock-tree arcs (1.05 ns behind the pin), while the slice's registers
+  average 1.18 ns, and the slice pins arrive 0.13 ns later on extracted wires
+  than on the flow's estimate.
+- Flat and hierarchical timing differ by more than 0.040 ns on 42 of 168
+  slice port groups, up to 0.95 ns on `trst_n` in shift. Flat timing itself
+  meets setup (+0.132 ns) and hold (+0.061 ns).
+
+The kit's extra DRC rules are not run at the top (`[decks] extra_rules =
+false`, printed by every run): two of their decks ran on the whole die for
+nearly three hours without ending. The slice's runs include them; the top's
+own logic has not been checked against them.
+
+`QUEUE_DEPTH` is 2, the value that the specification's sizing rule gives; it
+loses 1.9e-4 of events with random bins and 3.0e-2 with Poisson arrivals at
+3.2 events per hclk cycle, and none in the rotation workload (Specification,
+section Data flow and latency), a known weakness of the chosen depth. The
+mutation check leaves four survivors that no test of the specified behaviour
+can see (`runs/bench_mutants.rst`).
 
 The RTL is frozen at commit 6d569fe. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit: the
-depth and the register-file split name theirs. CI runs the coverage check at
-the top with every push.
+depth and the register-file split name theirs.
 
 ## Targets and measured results
 
-The slice's figures come from its sign-off run on the second outline (run
-`slice-east-column`, RTL and bench of commit 5a7e314), and the function figures
-from the bench in that run and from CI (commit a77d229). The top's figures are
-those of the second outline at global route where it has them, read on the
-flow's wire model fitted to extraction, and otherwise the last sign-off of the
-first outline (`top-base-signoff`), marked as such. Every run is recorded in
-`runs/`.
+Every figure below comes from run `release-1.0` (sign-off, the project's
+checks and the hold-fix summary), except the function figures, which come
+from the bench in that run and from CI on commit c73c387, and the latency,
+from its unit bench. Every run is recorded in `runs/`.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
 | events per hclk cycle, spread traffic | 3.2 at least | 3.2 | bench, test=workload |
 | dropped events, spread traffic | 0 | 0 | bench, test=workload |
@@ -84,37 +89,29 @@ first outline (`top-base-signoff`), marked as such. Every run is recorded in
 | page drain with `ro_ready` high (oclk cycles) | 2048 at most | 2048 | bench, test=drain |
 | losses at `QUEUE_DEPTH` 2, random bins / Poisson (known weakness) | stated | 1.9e-4 / 3.0e-2 | cycle model, ten runs of 10^6 cycles |
 | latency, TDC port to SRAM write (hclk cycles) | 14 at most | 11 | `tb/unit/latency_tb.sv` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-east-column |
-| slice setup, slow corner, OCV, func / shift (ns) | 0 at least | +0.721 / +13.047 | slice-east-column |
-| slice hold, slow / typical / fast (ns) | 0 at least | +0.313 / +0.176 / +0.089 | slice-east-column |
-| slice clock skew, hclk / tclk, slow (ns) | 0.6 at most | 0.229 / 0.234 | slice-east-column, `clock_report.sh` |
-| slice insertion, slow, max (ns) | 2.7 at most | 1.313 | slice-east-column, `clock_report.sh` |
-| hclk against tclk at crossing pairs, slice (ns) | 0.5 at most | 0.050 | slice-east-column, `clock_report.sh` |
-| slice hold buffers (share of cell area) | 8% at most | 2.60% (343) | slice-east-column, `hold_buffers.sh` |
-| slice static IR drop | 2.0% at most | 0.10% | slice-east-column |
-| slice DRC, LVS, antennas, equivalence, crossings | clean | clean | slice-east-column |
-| slice utilization at placement | 52% | 51.9% | CI, `check_floorplan.py` |
-| slice die area (um2) | 760,000 at most | 758,936 | slice-east-column |
-| top sign-off | SIGNOFF PASS | not signed off: the misses below stand in `signoff/pending` | top-second-signoff |
-| top setup / hold, both modes, every corner (ns) | 0 at least | +0.304 / +0.044 (first outline: -1.960 / -0.0005) | top-second-signoff |
-| top slew and capacitance misses | none | 11 slew pins and 1 capacitance pin (shift), all on one reset-bypass net (listed miss) | top-second-signoff |
-| top clock slew, typical (ps) | 150 at most | 546 on 4 lock-up latch clock pins of 3,855 (listed miss) | top-second-signoff |
-| top insertion from clock ports, slow, max (ns) | 5.1 at most | 4.243 (top registers, hclk) | top-second-signoff, `clock_report.sh` |
-| top clock skew, hclk / tclk, slow (ns) | 0.6 at most | 0.553 / 0.311 | top-second-signoff, `clock_report.sh` |
-| hclk against tclk at crossing pairs, top (ns) | 0.5 at most | 0.067 | top-second-signoff, `clock_report.sh` |
-| top hold buffers | 10% at most | 0.22% (63 buffers) at global route; `hold_buffers.sh` fails on its log count (listed) | top-second-outline |
-| top static IR drop | 1.0% at most | 0.12% (VDD), 0.10% (VSS) | top-second-signoff |
-| top LVS, routing, DRC, antennas | clean | LVS, routing and the kit's main DRC rules clean, the extra rules not run at the top; 17 antenna nets (listed miss) | top-second-signoff |
-| top utilization at placement | 52% | 46.2% (listed miss) | top-second-outline |
-| die aspect ratio | about 2.5:1 | 2.49:1, 3,181.44 x 1,277.64 um | top-second-outline |
-| top die area (um2) | 4,090,000 at most | 4,064,735 | top-second-signoff |
-| channels between slices (um) | 40 at most | 20.16 | top-second-outline |
-| nets across the middle of the die | recorded | 676 (1,109 on the first outline) | top-second-outline, `middle_crossings.py` |
+| sign-off, slice / top | SIGNOFF PASS | PASS / PASS (`--record`), release bars in the table above | `signoff run` |
+| setup slack, slow corner, OCV, func, slice / top (ns) | 0 at least | +0.635 / +0.240 | sign-off |
+| setup slack, shift, slice / top (ns) | 0 at least | +12.130 / +13.162 | sign-off |
+| hold slack, slow / typical / fast, slice (ns) | 0 at least | +0.342 / +0.188 / +0.093 | sign-off |
+| hold slack, slow / typical / fast, top (ns) | 0 at least | +0.176 / +0.118 / +0.050 | sign-off |
+| clock slew, typical corner, slice / top (ps) | 150 at most | 106 / 117 | sign-off |
+| slice clock skew, hclk / tclk, slow (ns) | 0.6 at most | 0.224 / 0.238 | `clock_report.sh` |
+| top clock skew, hclk / tclk, slow (ns) | 0.6 at most | 0.654 / 0.666 (listed miss) | `clock_report.sh` |
+| insertion, slow, max: slice / top from its ports (ns) | 2.7 / 5.1 at most | 1.315 / 4.880 | `clock_report.sh` |
+| hclk against tclk at crossing pairs, slice / top (ns) | 0.5 at most | 0.127 / 0.125 | `clock_report.sh` |
+| hold buffers, slice / top (share of cell area) | 8% / 10% at most | 4.91% (665) / 1.76% (506) | `hold_buffers.sh`, `doc/hold_fix.rst` |
+| static IR drop, slice / top | 2.0% / 1.0% at most | 0.10% / 0.10% | sign-off |
+| DRC, LVS, antennas, routing, equivalence, crossings | clean | clean at both levels (extra DRC rules at the slice only) | sign-off |
+| utilization at placement, slice / top | 52% | 51.9% / 46.3% (listed miss) | `check_floorplan.py`, `check_floorplan_top.py` |
+| die area, slice / top (um2) | 760,000 / 4,090,000 at most | 758,936 / 4,064,735 | sign-off goals |
+| die aspect ratio | about 2.5:1 | 2.49:1, 3,181.44 x 1,277.64 um | `check_floorplan_top.py` |
+| channels between slices (um) | 40 at most | 20.16 | `check_floorplan_top.py` |
 | scan chains, shift through every chain | all | 2 of 2 (slice); 8 of 8 (top) | `scan_flush.sh`, `scan_flush_top.sh` |
-| control outputs known after reset, four-state | all | 3 of 3 runs | `xcheck.sh`, CI |
-| flat timing across both levels | met, and within 0.040 ns of each level | setup +0.304; hold -0.024 on the tclk to hclk transfer inside every slice; 48 of 168 slice port groups over the margin (listed miss) | top-second-signoff, `flat_timing.sh` |
-| mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | CI, `signoff --only mutants` at the top |
-| coverage, lines and branches | 90% | 99.3% / 99.3% | CI, `signoff --only coverage` at the top |
+| control outputs known after reset, four-state | all | 3 of 3 runs | `xcheck.sh` |
+| flat timing across both levels | met, and within 0.040 ns of each level | setup +0.132, hold +0.061; 42 of 168 slice port groups over the margin (listed miss) | `flat_timing.sh` |
+| power, workload, slice / top (mW) | reported | 12.85 / 80.00 | sign-off |
+| mutants caught (all / control), top | 85% / 70% | 28 of 30 / 18 of 20 | sign-off |
+| coverage, lines and branches, top | 90% | 99.3% / 99.3% | sign-off |
 
 ## Repository
 
@@ -158,25 +155,25 @@ compiles its own Verilator build of the top's bench. The bench keeps the
 variables of its forked marker loop at module level, so that Verilator inlines
 it. With them local to their task, one C++ file of the bench took about 25
 minutes to compile in every build and CI took 34 minutes. A fresh clone of
-commit 30bc32a, run through `.ci/run` with an empty HOME and `CI_JOBS=6` on a
-machine shared with the slice's flow run of `make signoff`, gave 12 passed, 0
-failed in 7 min 48 s.
+commit c73c387, run through `.ci/run` with an empty HOME and `CI_JOBS=6` on a
+machine shared with the top's detailed routing in run `release-1.0`, gave 12
+passed, 0 failed in 8 min 24 s.
 
 | step | lane | seconds |
 |---|---|---|
-| `top-mutants` | function | 461 |
-| `top-coverage` | function | 159 |
-| `top-function` | function | 141 |
-| `slice-function` | function | 140 |
-| `slice-place` | flow | 123 |
-| `slice-floorplan-check` | flow | 1 |
-| `slice-early` | flow | 10 |
-| `top-synth` | flow | 39 |
-| `top-early` | flow | 16 |
-| `model-tests` | test | 6 |
-| `unit-benches` | test | 61 |
-| `reset-xcheck` | test | 13 |
-| whole run | | 468 |
+| `top-mutants` | function | 503 |
+| `top-coverage` | function | 176 |
+| `top-function` | function | 161 |
+| `slice-function` | function | 163 |
+| `slice-place` | flow | 127 |
+| `slice-floorplan-check` | flow | 2 |
+| `slice-early` | flow | 12 |
+| `top-synth` | flow | 44 |
+| `top-early` | flow | 19 |
+| `model-tests` | test | 10 |
+| `unit-benches` | test | 67 |
+| `reset-xcheck` | test | 14 |
+| whole run | | 504 |
 
 | target | does |
 |---|---|
