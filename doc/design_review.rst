@@ -211,8 +211,9 @@ part of the Specification. A bench run is named by its plusarg.
        would be about 3,900 x 1,070 um, or 3.6:1 against about 2.5:1.
      - serious
      - The four SRAMs stand in one column on the west edge of the slice, still
-       in R0 and MX, with the logic east of it. The die is 2.31:1, which stays
-       listed as a miss in ``signoff/pending``.
+       in R0 and MX, with the logic east of it. The die was then 2.31:1. On
+       the second outline (row 26) the column stands on the east edge and
+       the die is 2.49:1 (run release-1.0).
      - ``scripts/check_floorplan.py`` (orientation, utilization, pin sides),
        runs ``slice_two_columns`` and ``slice_one_column``
    * - 26
