@@ -201,10 +201,13 @@ slice port groups. The slice's timing models are the ones the top was closed
 on, and ``scripts/flat_timing.sh`` shows where they differ from flat timing.
 Flat timing itself meets setup and hold at every corner in both modes.
 
-The kit's stricter antenna deck was not run on the top's GDS. The top's
-antennas are judged by the sign-off command, which reads no antenna values for
-the slice's inputs, so every slice input and every gate that a slice drives
-carries a diode of its own.
+The top's antennas are judged by the sign-off command, which reads no antenna
+values for the slice's inputs, so every slice input and every gate that a
+slice drives carries a diode of its own. A stricter reading of the kit's
+antenna deck, which leaves diode protection out of its count, was run once on
+the top's GDS. It found one net over the limit, ``scan_en`` of ``u_slice3``,
+at a cumulative ratio of 633 against 200 on the hold cell at that slice's
+``scan_en`` pin. This is not yet repaired.
 
 The kit's extra DRC rules are not run at the top. Two of their decks (the
 front-end rules and the latch-up distances) ran on the whole die for nearly

@@ -115,5 +115,16 @@ Not checked
 -----------
 
 The kit's extra DRC rules were not run at the top (``[decks] extra_rules =
-false``). The stricter antenna deck of the kit's notes was not run on the top's
-GDS.
+false``).
+
+After the run, the kit's antenna deck with diode protection left out of its
+count (the stricter reading for nets across a hardened block) was run once on
+the top's GDS in 10 minutes with KLayout. It reported one net, at the two gate
+fingers of the hold cell ``hold4235`` that slice 3 has at its ``scan_en`` pin::
+
+    'Ant.b_Metal3' ['polygon: (2402.54,306.985;2402.54,307.405;2402.67,307.405;2402.67,306.985)', '[#m1_ratio] float: 3.86538461538', '[#m3_ratio] float: 632.983516484']
+
+The top's net to that pin (``net11484``) carries two ``sg13g2_antennanp``
+diodes, and why they did not protect it in this reading was not traced. The
+other three slices' ``scan_en`` nets were not reported. The finding is listed in ``signoff/pending`` and is not
+yet repaired.

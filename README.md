@@ -42,7 +42,8 @@ views are built by make (below), the hold-fix summary is in `doc/hold_fix.rst`
 and the integration notes in `doc/integration.rst`.
 
 **Open.** Three of the project's own bars at the top are missed and stand in
-`signoff/pending` with their figures and causes:
+`signoff/pending` with their figures and causes, with one antenna finding
+below:
 
 - Top utilization is 46.3% against 52%. The keep-out needs a strip of 260 um,
   and the top's cells fill 52% of a strip of about 250 um, so the target
@@ -57,6 +58,12 @@ and the integration notes in `doc/integration.rst`.
 - Flat and hierarchical timing differ by more than 0.040 ns on 42 of 168
   slice port groups, up to 0.95 ns on `trst_n` in shift. Flat timing itself
   meets setup (+0.132 ns) and hold (+0.061 ns).
+
+A stricter reading of the kit's antenna deck, which leaves diode protection
+out of its count, was run once on the top's GDS and found one net over the
+limit (`scan_en` of `u_slice3`, a ratio of 633 against 200 on the hold cell at
+that slice pin), listed in `signoff/pending` and not yet repaired. The sign-off
+command's own antenna check passes.
 
 The kit's extra DRC rules are not run at the top (`[decks] extra_rules =
 false`, printed by every run): two of their decks ran on the whole die for
