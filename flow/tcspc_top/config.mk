@@ -16,7 +16,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/tcspc_top.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # slice views
-SLICE_VIEW_DIR ?= $(PROJECT_ROOT)/build/views/tcspc_slice
+export SLICE_VIEW_DIR ?= $(PROJECT_ROOT)/build/views/tcspc_slice
 export SLICE_MASTER = tcspc_slice
 export SLICE_LEF ?= $(SLICE_VIEW_DIR)/tcspc_slice.lef
 export SLICE_SLOW_LIB ?= $(SLICE_VIEW_DIR)/tcspc_slice_slow.lib
@@ -53,22 +53,23 @@ export PLATFORM_TCL = $(COMMON_FLOW_DIR)/session.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/wire_rc.tcl
 
 # floorplan
-# The die is the slice row over a strip for the top's logic. The strip is sized for 52% of
-# the top's placed cell area over the core less the slices and the keep-out, on the row
-# grid, and no lower than the keep-out and one band of rows above it. With the slice's
-# SRAM column on its east edge, every slice's south pins lie west of the keep-out.
+# The die is the slice row over a strip for the top's logic. The slices stand against the
+# north edge of the core, and the TDC ports on the die's edge 3.78 um above their pins
+# feed them straight, with no port buffer (regions.tcl). The strip is the lowest that
+# holds the keep-out, 68 rows (260.82 um from the die's edge), which puts 51.5% of the
+# top's placed cells on the core less the slices and the keep-out (run top-third-outline).
+# The first two outlines had a band of five rows above the slices for the TDC port buffers
+# and a strip of 72 rows, and reached 46.3%. With the slice's SRAM column on its east edge,
+# every slice's south pins lie west of the keep-out.
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE_LEF))
 SLICE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(SLICE_LEF))
-# Five rows above the slices hold the buffers of the TDC ports between pin and slice,
-# under a pair of TopMetal2 straps that feeds them.
 export SLICE_CHANNEL = 20.16
-STRIP_HEIGHT = 272.16
-export TDC_BAND_HEIGHT = 18.90
+STRIP_HEIGHT = 257.04
 export KEEPOUT_SIZE = 250.00
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 3.78
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_X) + 4 * $(SLICE_WIDTH) + 3 * $(SLICE_CHANNEL) }')
-DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_Y) + $(STRIP_HEIGHT) + $(SLICE_HEIGHT) + $(TDC_BAND_HEIGHT) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_Y) + $(STRIP_HEIGHT) + $(SLICE_HEIGHT) }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_WIDTH) - $(CORE_MARGIN_X), $(DIE_HEIGHT) - $(CORE_MARGIN_Y) }')
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
@@ -87,11 +88,17 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 # lengths the slice's chain listing gives.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export SLICE_SCAN_CHAINS = $(SLICE_VIEW_DIR)/tcspc_slice_scan_chains.txt
-# The density stays above the strip's utilization (47% in a trial placement). At 0.45 global
-# placement spread 684 cells into the band of TDC port buffers above the slices, whose wires
-# must then pass the channels between the slices. A region that held the top's cells in the
-# strip failed, since the placer then kept every later buffer outside it, in the band.
+# The density stays above the strip's utilization (51.5% at placement). On the second
+# outline, at 0.45, global placement spread 684 cells into the band of TDC port buffers that
+# then stood above the slices, and a region that held the top's cells in the strip failed,
+# since the placer kept every later buffer outside it.
 export PLACE_DENSITY = 0.55
+# The allocation region stops 16 rows below the slices, so that each slice's register
+# section and pin buffers keep the strip under that slice's south pins. Full height, on the
+# strip of 68 rows, it covered slice 2's pin field, slice 2's section went east of it, and
+# global route left 12 overflows in a column along the region's east edge. At 20 and 24 rows
+# global placement stopped in the resizer (RSZ-2008 on the reset net of one allocator).
+export ALLOCATION_CLEARANCE_ROWS = 16
 # Repair keeps the slice's 20% below the slew and capacitance limits, and buffers wires longer
 # than 800 um (post_resize.tcl), so that the drain address and the other long nets to the
 # slices get repeaters before extraction can read them over the limits.
@@ -111,6 +118,9 @@ export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+# The slices' registers are aimed 0.05 ns ahead of the top's on the placement estimate, for
+# the least spread of each domain on sign-off extraction (post_cts.tcl gives the figures).
+export CLOCK_SLICE_LEAD = 0.05
 # Hold at the fast corner lost up to 33 ps from the flow's last report to sign-off on the
 # first outline (tclk_toggle to toggle_sample), so the flow keeps 0.08 ns in hand.
 export HOLD_SLACK_MARGIN = 0.08

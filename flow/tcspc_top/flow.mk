@@ -16,6 +16,9 @@ TOP_RTL := $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json, sys; top, s
 # inputs of each one.
 TOP_VIEWS = $(SLICE_VIEW_DIR)/tcspc_slice.lef $(SLICE_VIEW_DIR)/tcspc_slice_slow.lib $(SLICE_VIEW_DIR)/tcspc_slice_fast.lib
 
+# The slice registers' mean clock insertion at each corner, which the top's tree is balanced to
+TOP_SLICE_CLOCKS = $(SLICE_VIEW_DIR)/tcspc_slice_clock_slow.txt $(SLICE_VIEW_DIR)/tcspc_slice_clock_fast.txt
+
 # inputs of each stage besides the previous stage's result
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_ROOT)/designs/tcspc_top.json $(TOP_ROOT)/designs/tcspc_slice.json $(TOP_FLOW)/config.mk \
 	$(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc $(TOP_VIEWS)
@@ -26,8 +29,8 @@ TOP_PLACE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/rel
 	$(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(SLICE_VIEW_DIR)/tcspc_slice_scan_chains.txt $(TOP_FLOW)/reset_tree.tcl $(TOP_FLOW)/post_resize.tcl \
 	$(TOP_FLOW)/check_place.tcl $(TOP_COMMON)/check_place.tcl $(TOP_COMMON)/check_grid.tcl $(TOP_VIEWS)
 TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_COMMON)/post_cts.tcl \
-	$(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS)
-TOP_GRT_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/post_global_route.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_VIEWS)
+	$(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS) $(TOP_SLICE_CLOCKS)
+TOP_GRT_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/post_global_route.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_VIEWS) $(TOP_SLICE_CLOCKS)
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/route_antennas.tcl $(TOP_VIEWS)
 TOP_FILL_INPUTS = $(TOP_FLOW)/config.mk
 TOP_FINAL_INPUTS = $(TOP_FLOW)/config.mk $(SLICE_VIEW_DIR)/tcspc_slice.gds $(SLICE_VIEW_DIR)/tcspc_slice_typ.lib

@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        # The TDC nets, a few um from the die's edge into the slice, are left untouched.
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
             continue
         }
         set places {}

@@ -18,10 +18,10 @@ set slice_pitch [expr {$slice_width + $::env(SLICE_CHANNEL)}]
 set strap_pitch [expr {round(100 * $slice_pitch / floor($slice_pitch / 75.6)) / 100.0}]
 set strap_offset [format %.2f [expr {fmod($slice_width + ($::env(SLICE_CHANNEL) - 8.40) / 2, $strap_pitch)}]]
 
-# The TopMetal2 straps come in pairs, and one pair lies on the band of TDC port buffers
-# above the slices, which no TopMetal1 strap of the strip reaches.
-set band_centre [expr {[$core dy] / double($micron) - $::env(TDC_BAND_HEIGHT) / 2}]
-set pair_offset [format %.2f [expr {fmod($band_centre - 4.00, 60.00)}]]
+# The TopMetal2 straps come in pairs at a pitch of 60 um, counted from a pair 20 um below
+# the core's north edge, over the slices' TopMetal1 supply pins.
+set pair_centre [expr {[$core dy] / double($micron) - 20.0}]
+set pair_offset [format %.2f [expr {fmod($pair_centre - 4.00, 60.00)}]]
 
 # strip: Metal1 rails, horizontal Metal5 and vertical TopMetal1 straps as in the slice
 # Horizontal TopMetal2 straps cross the whole die and are the block's supply pins. Every

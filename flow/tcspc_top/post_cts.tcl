@@ -177,6 +177,33 @@ proc clock_gate_of {iterm} {
 # The tree builder balances the register file's gated branches coarsely, and some came out
 # 0.7 ns ahead of the ungated registers. Each gate whose registers are early gets delay
 # buffers at its clock input, in three passes at most.
+#
+# Others came out late: it clusters the gates as sinks of its own tree, and hung four window
+# gates of the queue section, up to 500 um apart, on one buffer, whose registers then
+# arrived 0.45 ns after the ungated ones at global route (slow corner) and set the top's
+# own hclk spread at 0.65 ns. A gate whose registers are more than 0.15 ns late moves its
+# clock input to the output of an earlier buffer of the ungated tree within 250 um, the one
+# that arrives closest to, and not more than 0.03 ns before, the point that would bring
+# them in line.
+proc clock_mid {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+set tap_reach [expr {250 * $micron}]
+set tree_taps {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [regexp {^hclk_(slice|west|east)} [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" || [clock_gate_of [$inst findITerm A]] ne ""} {
+        continue
+    }
+    set pin [get_pins "[$inst getName]/X"]
+    if {[lmap found [get_property $pin clocks] {get_full_name $found}] ne "hclk"} {
+        continue
+    }
+    lappend tree_taps $inst
+}
 set gate_pins [dict create]
 set free_pins {}
 foreach pin $register_pins {
@@ -189,6 +216,7 @@ foreach pin $register_pins {
 }
 set free_mean [clock_mean $free_pins hclk $corner]
 set gate_history [dict create]
+set gate_moves [dict create]
 set gate_delays 0
 for {set pass 0} {$pass < 3} {incr pass} {
     set changed 0
@@ -197,6 +225,36 @@ for {set pass 0} {$pass < 3} {incr pass} {
             continue
         }
         set behind [expr {$free_mean - $mean}]
+        if {$behind < -0.15} {
+            set gate [$block findInst $name]
+            set clock_pin [$gate findITerm CLK]
+            set target [expr {[clock_mid [get_pins "$name/CLK"]] + $behind}]
+            set gate_box [$clock_pin getBBox]
+            set best ""
+            set best_arrival 0
+            foreach inst $tree_taps {
+                set output [$inst findITerm X]
+                if {[$output getNet] eq [$clock_pin getNet]} {
+                    continue
+                }
+                set box [$output getBBox]
+                if {abs([$box xCenter] - [$gate_box xCenter]) + abs([$box yCenter] - [$gate_box yCenter]) > $tap_reach} {
+                    continue
+                }
+                set arrival [clock_mid [get_pins "[$inst getName]/X"]]
+                if {$arrival >= $target - 0.03 && ($best eq "" || $arrival < $best_arrival)} {
+                    set best $inst
+                    set best_arrival $arrival
+                }
+            }
+            if {$best ne "" && $best_arrival < [clock_mid [get_pins "$name/CLK"]] - 0.05} {
+                $clock_pin disconnect
+                $clock_pin connect [[$best findITerm X] getNet]
+                dict incr gate_moves $name
+                incr changed
+            }
+            continue
+        }
         set step_ns 0.1
         if {[dict exists $gate_history $name]} {
             lassign [dict get $gate_history $name] last count
@@ -218,11 +276,25 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     estimate_parasitics -placement
 }
-utl::info FLW 982 "[dict size $gate_pins] clock gates, $gate_delays delay buffers on [dict size $gate_history] of them"
+utl::info FLW 982 "[dict size $gate_pins] clock gates, $gate_delays delay buffers on [dict size $gate_history] of them,\
+    [dict size $gate_moves] moved to earlier taps"
 
 # The slice pins of both clocks are delayed alike to the latest that either clock's
-# registers need, and each clock's registers are then delayed to the slices' registers.
+# registers need, and each clock's registers are then delayed to the slices' registers,
+# which stand the slice view's mean register insertion behind the pins.
+#
+# The slices' registers are aimed CLOCK_SLICE_LEAD ns ahead of the top's registers on this
+# estimate. On hclk at the slow corner of run release-1.0 (sign-off extraction), the
+# domain's spread is least with the slices' registers 0.07 ns after the top's on their
+# means, since the top's registers reach 0.29 ns past their mean and 0.23 ns before it and
+# the slices' 0.09 and 0.18 ns: any offset from -0.05 to +0.19 ns gives the same least
+# spread. Extraction moved the slices' registers 0.17 ns later against the top's than this
+# placement estimate did, and 0.12 ns later than the global-route estimate. A trial with a
+# lead of 0.10 ns read them 0.05 ns further ahead at global route than here, so extraction
+# would put them between -0.05 and +0.05 ns, at the window's early edge; a lead of 0.05 ns
+# puts them between 0.00 and +0.10 ns.
 set tolerance 0.05
+set lead $::env(CLOCK_SLICE_LEAD)
 set slice_clock_pins [dict create]
 set insertion [dict create]
 set target 0
@@ -231,7 +303,7 @@ foreach clock {hclk tclk} {
     dict set insertion $clock [slice_insertion $corner $clock]
     set registers [clock_mean $register_pins $clock $corner]
     set pins [clock_mean [dict get $slice_clock_pins $clock] $clock $corner]
-    set target [expr {max($target, $registers - [dict get $insertion $clock], $pins)}]
+    set target [expr {max($target, $registers - [dict get $insertion $clock] - $lead, $pins)}]
     utl::info FLW 978 [format "%s before balancing: registers %.3f ns, slice pins %.3f ns, slice registers %.3f ns" \
         $clock $registers $pins [expr {$pins + [dict get $insertion $clock]}]]
 }
@@ -247,7 +319,7 @@ foreach clock {hclk tclk} {
             if {$side eq "slices"} {
                 set behind [expr {$reference - $pins}]
             } else {
-                set behind [expr {$pins + [dict get $insertion $clock] - [clock_mean $register_pins $clock $corner]}]
+                set behind [expr {$pins + [dict get $insertion $clock] + $lead - [clock_mean $register_pins $clock $corner]}]
             }
             if {$last ne ""} {
                 set step_ns [expr {($last - $behind) / $count}]
@@ -275,8 +347,84 @@ foreach clock {hclk tclk} {
         [clock_mean $register_pins $clock $corner] $pins [expr {$pins + [dict get $insertion $clock]}]]
 }
 
-# lock-up latches far from their clock's driver
-# The tree builder hangs the few sinks of a small tree on the leaf nets of its first split:
+# tclk lock-up latches on taps of the slice tree
+# The tree builder hangs the few sinks of the small tclk tree on the leaf nets of its first
+# split, and the five lock-up latches that end the slices' tclk chain segments lie 0.8 to
+# 2.2 mm from it, beside the slices' scan pins. Fed from there, with a buffer of their own
+# beside each, they arrived 0.2 to 0.67 ns after the top's tclk registers (run
+# release-1.0, slow corner), which set the domain's skew and moved the mean tclk arrival
+# that the TDC port budgets count from. Each tclk latch now gets a tap of its own: a buffer
+# beside the last repeater of the nearest slice's tclk leaf, on that repeater's input, a
+# run of repeaters to the latch, and delay buffers at the tap until the latch arrives with
+# the top's tclk registers. The latch closes with the slice registers whose scan output it
+# holds, as a lock-up latch should.
+set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+set tclk_target [clock_mean $register_pins tclk $corner]
+set taps 0
+set tap_delays 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} {
+        continue
+    }
+    set pin [$inst findITerm GATE_N]
+    set sta_pin [get_pins "[$inst getName]/GATE_N"]
+    if {[lmap found [get_property $sta_pin clocks] {get_full_name $found}] ne "tclk"} {
+        continue
+    }
+    set to [$pin getBBox]
+    set nearest ""
+    set distance 0
+    foreach slice_pin [dict get $slice_clock_pins tclk] {
+        set box [[sta::sta_to_db_pin $slice_pin] getBBox]
+        set reach [expr {abs([$box xCenter] - [$to xCenter]) + abs([$box yCenter] - [$to yCenter])}]
+        if {$nearest eq "" || $reach < $distance} {
+            set nearest [sta::sta_to_db_pin $slice_pin]
+            set distance $reach
+        }
+    }
+    set leaf [[[$nearest getNet] getFirstOutput] getInst]
+    set leaf_input [[$leaf findITerm A] getNet]
+    set leaf_box [$leaf getBBox]
+    set leaf_x [expr {([$leaf_box xMin] + [$leaf_box xMax]) / 2}]
+    set leaf_y [expr {([$leaf_box yMin] + [$leaf_box yMax]) / 2}]
+    set name [$inst getName]
+    set tap [clock_buffer $block $tap_master $leaf_x $leaf_y ${name}_tap $leaf_input]
+    set feed [clock_run $block $tap_master $tap [list $leaf_x $leaf_y] [list [$to xCenter] [$to yCenter]] $step ${name}_run]
+    $pin disconnect
+    $pin connect $feed
+    estimate_parasitics -placement
+    set head [[$block findInst ${name}_tap] findITerm A]
+    set added 0
+    set step_ns 0
+    set last {}
+    while {1} {
+        set behind [expr {$tclk_target - [clock_mean [list $sta_pin] tclk $corner]}]
+        if {$last ne ""} {
+            set step_ns [expr {($last - $behind) / $count}]
+        }
+        if {$behind < $tolerance} {
+            break
+        }
+        set count [expr {$step_ns > 0.01 ? max(1, int($behind / $step_ns)) : 1}]
+        if {$added + $count > 40} {
+            utl::error FLW 956 "$name still [format %.3f $behind] ns early after $added delay buffers"
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            clock_delay $block $delay_cell $head ${name}_delay[incr added]
+        }
+        set last $behind
+        estimate_parasitics -placement
+    }
+    incr taps
+    incr tap_delays $added
+    utl::info FLW 955 [format "%s: tap beside %s, %d delay buffers, arrival %.3f ns against %.3f ns" $name [$leaf getName] \
+        $added [clock_mean [list $sta_pin] tclk $corner] $tclk_target]
+}
+utl::info FLW 957 "$taps tclk lock-up latches on taps of the slice tree, $tap_delays delay buffers"
+
+# other lock-up latches far from their clock's driver
+# The tclk latches have their taps above. Before those, the tree builder hung the few
+# sinks of the small tclk tree on the leaf nets of its first split:
 # the four lock-up latches on tclk, 0.8 to 2.2 mm apart, shared one buf_8 and reached 546 ps
 # of clock slew. A latch on a clock net that reaches more than 250 um from its driver, to
 # the latch or to any other sink, gets a buffer of its own beside it on the same net, which
@@ -296,6 +444,9 @@ foreach inst [$block getInsts] {
     set net [$pin getNet]
     if {$net eq "NULL"} {
         utl::error FLW 968 "lock-up latch [$inst getName] has no clock"
+    }
+    if {[string match "*_tap_out" [$net getName]] || [string match "*_run_*_out" [$net getName]]} {
+        continue
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {

@@ -3,6 +3,15 @@ set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# The TDC ports run straight from the north edge of the die into the slices (Specification,
+# section Levels), 3.78 um of wire with no port buffer, so their nets are left untouched
+# by port buffering, repair and the diodes beside the slices.
+foreach bterm [$block getBTerms] {
+    if {[string match tdc_* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+
 # The allocation loop runs from the queue heads through the four arbiters and back to the
 # queues in one hclk cycle, yet global placement alone spreads the queues towards their
 # slices and the register file. The queues and allocators are therefore placed in a region
@@ -63,8 +72,8 @@ while {[llength $frontier]} {
     set frontier $next
 }
 
-# width for the members at the placement density, edges on the site grid and on the top
-# of the last row below the slices
+# width for the members at the placement density, edges on the site grid, and the top
+# ALLOCATION_CLEARANCE_ROWS rows below the slices (config.mk)
 set area 0
 dict for {name inst} $members {
     set master [$inst getMaster]
@@ -78,7 +87,7 @@ foreach inst [$block getInsts] {
 }
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
-set top [expr {$strip_top - [$site getHeight]}]
+set top [expr {$strip_top - $::env(ALLOCATION_CLEARANCE_ROWS) * [$site getHeight]}]
 set height [expr {($top - [$core yMin]) / double($micron)}]
 set width [expr {$area / $::env(PLACE_DENSITY) / $height}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]

@@ -1,24 +1,24 @@
-# Mean insertion behind a slice clock pin at a corner, midway between the clock tree path
-# arcs of the slice's view, which OpenSTA reads but does not return to Tcl.
+# Mean clock insertion of the slice's registers behind its clock pin at a corner, from the
+# slice's views (tcspc_slice_clock_CORNER.txt, written on the views' extracted parasitics).
+# The midpoint of the clock tree path arcs of the slice's timing view, used before, read
+# 1.05 ns at the slow corner on hclk where the registers average 1.18 ns, since the early
+# registers of the tree lie further from the mean than the late ones.
 proc slice_insertion {corner pin} {
-    set path [expr {$corner eq "slow" ? $::env(SLICE_SLOW_LIB) : $::env(SLICE_FAST_LIB)}]
+    set path [file join $::env(SLICE_VIEW_DIR) tcspc_slice_clock_$corner.txt]
+    if {![file readable $path]} {
+        error "no slice clock insertion $path"
+    }
     set channel [open $path]
-    set text [read $channel]
+    set lines [split [read $channel] \n]
     close $channel
-    if {![regexp -indices "pin *\\( *\"?$pin\"? *\\)" $text found]} {
-        error "no pin $pin in $path"
-    }
-    set body [string range $text [lindex $found 1] end]
-    if {[regexp -indices {\m(pin|bus) *\(} [string range $body 1 end] next]} {
-        set body [string range $body 0 [lindex $next 0]]
-    }
-    set values {}
-    foreach side {min max} {
-        set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;.*?cell_rise[^\{]*\{[^\}]*?values *\( *"([-0-9.eE]+)"}]
-        if {![regexp $pattern $body -> value]} {
-            error "no $side clock tree path on $pin in $path"
+    foreach line $lines {
+        if {[regexp {^insertion (\S+) registers (\d+) (\S+) (\S+) (\S+)$} $line -> clock count low mean high]
+            && $clock eq $pin} {
+            if {![string is double -strict $mean] || $count < 1} {
+                error "unparsed insertion of $pin in $path"
+            }
+            return $mean
         }
-        lappend values $value
     }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+    error "no insertion of $pin in $path"
 }
