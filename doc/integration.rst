@@ -45,6 +45,11 @@ lie above that slice. The span of each channel follows.
 The order of pins within a group is set by the pin placement script and is
 given exactly by the LEF abstract.
 
+Each TDC pin is wired straight to the slice pin below it, 3.78 um from the
+die's edge, with no buffer in the block, so the TDC's drivers see the slice's
+input pins and the slice's ``tdc_dither`` outputs drive the chip's wires
+directly. Their timing is that of the slice's port budgets on ``tclk``.
+
 Power
 -----
 

@@ -590,8 +590,8 @@ page-unit channel        37.27                 the slice height, on the row grid
 slice                    775.20 x 979.02       SRAM column, 52% for the cell area, and
                                                at most 760,000 um2 of die
 channel between slices   20.16                 the 40 um allowed, less what routing needs
-strip                    275.94                keep-out, routing, and the die-area limit
-die                      3,181.44 x 1,277.64   slice row, channels, strip and margins
+strip                    260.82                the keep-out, the lowest strip that holds it
+die                      3,181.44 x 1,243.62   slice row, channels, strip and margins
 =======================  ====================  ===========================================
 
 The outline follows from 52% at both levels and the ratio of 2.5:1. The slice
@@ -604,21 +604,26 @@ origins are on the row grid, against 60 um in the first outline, and the page
 units spill west of the column where they need room.
 
 The die is four slices and three channels wide plus its margins, 3,181.44 um.
-For 2.5:1 its height would be 1,272.6 um, a strip of 267 um, and the die area
-of 4,090,000 um2 allows a strip of 280 um at most. The keep-out needs a strip
-of 260 um at least. The strip is 272.16 um of rows above the core margin
-(275.94 um from the die edge), so the die is 1,277.64 um tall, 2.49:1 and
-4,064,735 um2.
+The slices stand against the north edge of the core, and the TDC ports on the
+die's edge 3.78 um above their pins feed them straight, with no port buffer.
+The keep-out needs a strip of 260 um at least, and the strip is the lowest
+that holds it: 257.04 um of rows (68 rows) above the core margin, 260.82 um
+from the die edge. The die is then 1,243.62 um tall, 2.56:1 and 3,956,502 um2,
+within the die area of 4,090,000 um2. For 2.5:1 its height would be
+1,272.6 um.
 
-The register file now lies in sections beside their users, and the slices'
-south pins all stand west of the keep-out, so far fewer nets cross the middle
-of the strip than in the first outline, where the strip needed 378 um for its
-routing. The top's cells at placement take 46.2% of the core beside the
-slices and the keep-out at this strip (424,900 um2 over 920,260 um2, run
-top-second-outline), short of 52%. With the smaller queues the top's placed
-cells would need a strip of about 250 um at 52%, less than the keep-out
-allows, and the lowest strip that holds the keep-out, 257 um of rows, still
-gives only 48.7%. The miss is listed in ``signoff/pending``.
+The register file lies in sections beside their users, and the slices' south
+pins all stand west of the keep-out, so far fewer nets cross the middle of the
+strip than in the first outline, where the strip needed 378 um for its
+routing. The top's cells at placement take 51.5% of the core beside the
+slices and the keep-out (418,519 um2 over 812,713 um2, run top-third-outline).
+The second outline had a band of five rows above the slices for the buffers of
+the TDC ports and a strip of 72 rows, and its cells took 46.3% (run
+release-1.0). The queues and allocators are placed in a region at the middle
+of the strip that stops 16 rows below the slices, so that each slice's
+register section keeps the strip under that slice's pins; at full height the
+region covered slice 2's pins, and global routing overflowed along its edge
+(``runs/top_third_outline.rst``).
 
 Utilization is measured as standard-cell area over core area less macros,
 slices and keep-out. It is held at 52% at both levels.

@@ -77,4 +77,9 @@ model tests                               13 planted faults in copies of the mod
                                           short; with a stage count file that does not       RSZ-0064 without a count``, exit 1 each
                                           exist; with no count of the stage database whose
                                           hold repair ended on RSZ-0064
+``scripts/strict_antenna.sh``             the top's GDS of run release-1.0, whose            ``FAIL strict_antenna tcspc_top: 10 markers``
+                                          ``u_slice3/scan_en`` net had lost its diode        (Ant.b_Metal3 to Ant.b_TopMetal2 at x = 2,402.54
+                                          to a repair buffer                                 um, cumulative ratio 737.4), exit 1; with a
+                                                                                             report path that klayout could not write,
+                                                                                             ``FAIL ... no report``, exit 1
 ========================================  =================================================  ===================================================

@@ -28,6 +28,8 @@ top-second-signoff     tcspc_top    final  +0.304     0      +0.044    0      0 
 slice-transfer-margin  tcspc_slice  final  +0.635     0      +0.093    0      0     220,972      slice_transfer_margin.rst
 release-first          tcspc_top    final  +0.283     0      +0.055    0      0     470,170      release_first_run.rst
 release-1.0            tcspc_top    final  +0.240     0      +0.050    0      0     468,999      release_1_0.rst
+top-clock-trials       tcspc_top    grt    +0.011     0      +0.081    0      n/a   464,185      top_third_outline.rst
+top-third-outline      tcspc_top    grt    +0.017     0      +0.023    0      n/a   451,820      top_third_outline.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the

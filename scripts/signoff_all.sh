@@ -41,6 +41,10 @@ for level in tcspc_slice tcspc_top; do
     fi
 done
 
+# the kit's antenna deck in its stricter reading, on each level's GDS
+step strict-antenna-slice scripts/strict_antenna.sh $slice_results/6_final.gds tcspc_slice build/strict_antenna/tcspc_slice
+step strict-antenna-top scripts/strict_antenna.sh $top_results/6_final.gds tcspc_top build/strict_antenna/tcspc_top
+
 # the hold-fix summary and the integration notes' layout tables, written from the records
 # and views above
 step hold-fix-summary python3 scripts/hold_fix.py

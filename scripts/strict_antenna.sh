@@ -17,9 +17,9 @@ usage() {
 }
 
 [ $# -eq 3 ] || usage "three arguments"
-gds=$1
+gds=$(realpath -m "$1")
 top=$2
-out=$3
+out=$(realpath -m "$3")
 mkdir -p "$out"
 report=$out/strict_antenna.txt
 : > "$report"
