@@ -5,21 +5,29 @@
 # the release run, 11 nets without a diode came out over the ratio of 200 (cumulative area),
 # up to 345, where the estimate had read every net under 160. Here the router's own check
 # reads the routed wires, repair_antennas puts a diode at each gate still over the limit,
-# and the router routes again from the routed state. The stage runs in its own session,
-# loaded from the first route's database, so that it repeats exactly at the flow's thread
-# count. The counts of DRC and antenna violations that are left are printed, and sign-off's
+# and the router routes again from the routed state, until no net is over the limit. The
+# stage runs in its own session, loaded from the first route's database, so that it
+# repeats exactly at the flow's thread count. The counts of DRC and antenna violations that are left are printed, and sign-off's
 # routing and antenna checks judge them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_first.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_first.log
-set t0 [clock seconds]
-set inserted [repair_antennas]
-puts "repair_antennas returned $inserted after [expr [clock seconds]-$t0] s"
+# Up to three rounds: in run release-1.1-first one round mended 29 nets with 69 diodes and left
+# two scan-data nets over the limit on Metal3 (252 and 450), routed anew in that round.
 set args [list -output_drc $::env(REPORTS_DIR)/5_route_antennas_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 \
     -drc_report_iter_step 5]
-detailed_route {*}$args
-puts "detailed_route done after [expr [clock seconds]-$t0] s"
+set t0 [clock seconds]
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_first.log]
+set round 0
+while {$violations && $round < 3} {
+    incr round
+    set inserted [repair_antennas]
+    puts "round $round: $violations nets over the limit, repair_antennas returned $inserted after [expr [clock seconds]-$t0] s"
+    detailed_route {*}$args
+    puts "round $round: detailed_route done after [expr [clock seconds]-$t0] s"
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_round$round.log]
+}
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+puts "antenna rounds: $round, nets over the limit at the end: $violations"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
