@@ -234,7 +234,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
             set best_arrival 0
             foreach inst $tree_taps {
                 set output [$inst findITerm X]
-                if {[$output getNet] eq [$clock_pin getNet]} {
+                # the kit's fanout limit of 8 holds on clock nets too
+                set loads 0
+                foreach iterm [[$output getNet] getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    }
+                }
+                if {[$output getNet] eq [$clock_pin getNet] || $loads >= 8} {
                     continue
                 }
                 set box [$output getBBox]
