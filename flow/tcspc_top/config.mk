@@ -55,22 +55,21 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/wire_rc.tcl
 # floorplan
 # The die is the slice row over a strip for the top's logic. The slices stand against the
 # north edge of the core, and the TDC ports on the die's edge 3.78 um above their pins
-# feed them through one row above the slices that holds their port buffers, which sign-off
-# wants at every port that switches. The strip is the lowest that holds the keep-out, 68
-# rows (260.82 um from the die's edge). The first two outlines had a band of five rows for
-# the TDC port buffers and their hold buffers, and a strip of 72 rows, and reached 46.3%.
-# With the slice's SRAM column on its east edge, every slice's south pins lie west of the
-# keep-out.
+# feed them straight, with no port buffer (regions.tcl). The strip is the lowest that
+# holds the keep-out, 68 rows (260.82 um from the die's edge), which puts 51.5% of the
+# top's placed cells on the core less the slices and the keep-out (run top-third-outline).
+# The first two outlines had a band of five rows above the slices for the TDC port buffers
+# and a strip of 72 rows, and reached 46.3%. With the slice's SRAM column on its east edge,
+# every slice's south pins lie west of the keep-out.
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE_LEF))
 SLICE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(SLICE_LEF))
 export SLICE_CHANNEL = 20.16
 STRIP_HEIGHT = 257.04
-export TDC_BAND_HEIGHT = 3.78
 export KEEPOUT_SIZE = 250.00
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 3.78
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_X) + 4 * $(SLICE_WIDTH) + 3 * $(SLICE_CHANNEL) }')
-DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_Y) + $(STRIP_HEIGHT) + $(SLICE_HEIGHT) + $(TDC_BAND_HEIGHT) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_Y) + $(STRIP_HEIGHT) + $(SLICE_HEIGHT) }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_WIDTH) - $(CORE_MARGIN_X), $(DIE_HEIGHT) - $(CORE_MARGIN_Y) }')
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl

@@ -3,6 +3,15 @@ set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# The TDC ports run straight from the north edge of the die into the slices (Specification,
+# section Levels), 3.78 um of wire with no port buffer, so their nets are left untouched
+# by port buffering, repair and the diodes beside the slices.
+foreach bterm [$block getBTerms] {
+    if {[string match tdc_* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+
 # The allocation loop runs from the queue heads through the four arbiters and back to the
 # queues in one hclk cycle, yet global placement alone spreads the queues towards their
 # slices and the register file. The queues and allocators are therefore placed in a region
