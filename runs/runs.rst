@@ -30,6 +30,8 @@ release-first          tcspc_top    final  +0.283     0      +0.055    0      0 
 release-1.0            tcspc_top    final  +0.240     0      +0.050    0      0     468,999      release_1_0.rst
 top-clock-trials       tcspc_top    grt    +0.011     0      +0.081    0      n/a   464,185      top_third_outline.rst
 top-third-outline      tcspc_top    grt    +0.017     0      +0.023    0      n/a   451,820      top_third_outline.rst
+release-1.1-first      tcspc_top    final  +0.136     0      +0.025    0      n/a   452,560      release_1_1.rst
+release-1.1-second     tcspc_top    grt    n/a        n/a    n/a       187686 n/a   n/a          release_1_1.rst
 =====================  ===========  =====  =========  =====  ========  =====  ====  ===========  =============================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the

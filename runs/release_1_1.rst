@@ -1,0 +1,65 @@
+Release 1.1 attempts
+====================
+
+Runs of 2026-12-22 on the third outline (``top_third_outline.rst``). None of
+them gave SIGNOFF PASS at the top, and the top stays at the outline of commit
+3f90838.
+
+release-1.1-first
+-----------------
+
+``make signoff`` in a fresh clone of commit 3f90838 with an empty build
+folder. The slice passed (``SIGNOFF PASS tcspc_slice``, 30 checks), and its
+strict antenna reading (``scripts/strict_antenna.sh``) passed. The top failed
+sign-off on three checks, with 28 passed:
+
+- antenna: two scan-data nets over the limit after one round of repair
+  (``net9680`` at 252.44 and ``net10180`` at 449.55 on Metal3). Commit
+  31f1a8a repeats repair and routing up to three rounds; on this run's routed
+  database two rounds left no net over the limit and no routing violation.
+- electrical, fanout: 11 loads on ``delaybuf_25_hclk/X`` against 8, a clock
+  buffer to which the flow had moved late clock gates. Commit ff12c46 moves a
+  gate only to a tap with fewer than 8 loads.
+- electrical, port buffers: sign-off wants a buffer or pad at each port that
+  switches, and the 672 TDC ports of the third outline had none (their nets
+  run straight from the die's edge into the slices).
+- record: area, die, wire length and excepted endpoints (8,211 against 8,215)
+  moved by more than the record's tolerance from release 1.0, as the new
+  outline must.
+
+Setup +0.136 ns, hold +0.025 ns, cell area 452,560 um2, power 79.4 mW. The
+project's own checks of this run were stopped before they ended and were not
+read.
+
+One row for the TDC port buffers (release-1.1-second)
+-----------------------------------------------------
+
+Commit ff12c46 added one row (3.78 um) between the die's north edge and the
+slices for the TDC port buffers, which one row holds (672 buffers, about
+1,290 um of the 3,161 um row), at an expected 51.3% for the top. ``make
+signoff`` in a fresh clone of that commit built the slice again and the top
+to global route, which ended with 187,686 overflows (Metal2 at 249% of its
+tracks) and 5.26 m of wire. Detailed placement had moved cells up to 1,014 um
+and added 80% to the wire length: the floorplan's ``cut_rows``, with the
+slices' halo of 3.78 um above and below, had removed the one row, so the port
+buffers were legalized into the strip below the slices and every TDC net ran
+down and back across a slice.
+
+Commit cb7cb7e made that row again whole after ``cut_rows``. The power grid
+then stopped (``PDN-0179``, unable to repair a channel on TopMetal1 from
+(10.08, 1243.12) to (3171.36, 1243.84) for ``VSS``): the row's rail on the
+core's north edge meets no TopMetal1 strap. Trials on that floorplan, each
+``pdngen`` alone in a scratch session: ``-extend_to_boundary`` on the
+TopMetal1 straps, on the Metal1 rails, or on both, and ``-skip_trim``, gave
+the same channel; the row flipped gave it for ``VDD``; two rows kept whole
+(7.56 um) gave it for both nets over both rows. The outlines of release 1.0,
+with five rows above the slices, built their grid, since pdngen could put
+repair straps in a band of four rows.
+
+The flow went back to the third outline without the row (commit 9418db4),
+keeping the fanout guard and the antenna rounds, so that it builds to the end.
+Its top then fails sign-off on the TDC port buffers, as in release-1.1-first,
+and is listed in ``signoff/pending``. The ways left are a grid of its own for
+the band (straps that pdngen can repair into, or rails joined to the channel
+straps by a script after pdngen) or a band of more rows with a lower strip
+elsewhere; neither was tried.
