@@ -175,7 +175,9 @@ it. With them local to their task, one C++ file of the bench took about 25
 minutes to compile in every build and CI took 34 minutes. A fresh clone of
 commit c73c387, run through `.ci/run` with an empty HOME and `CI_JOBS=6` on a
 machine shared with the top's detailed routing in run `release-1.0`, gave 12
-passed, 0 failed in 8 min 24 s.
+passed, 0 failed in 8 min 24 s. The same on commit ff12c46 with `CI_JOBS=5`,
+beside the slice flow of run release-1.1-second, gave 12 passed, 0 failed in
+21 min 17 s; the step times below are those of commit c73c387.
 
 | step | lane | seconds |
 |---|---|---|
