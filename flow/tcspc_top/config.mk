@@ -53,23 +53,28 @@ export PLATFORM_TCL = $(COMMON_FLOW_DIR)/session.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/wire_rc.tcl
 
 # floorplan
-# The die is the slice row over a strip for the top's logic. The slices stand against the
-# north edge of the core, and the TDC ports on the die's edge 3.78 um above their pins
-# feed them straight, with no port buffer (regions.tcl). The strip is the lowest that
-# holds the keep-out, 68 rows (260.82 um from the die's edge), which puts 51.5% of the
-# top's placed cells on the core less the slices and the keep-out (run top-third-outline).
-# The first two outlines had a band of five rows above the slices for the TDC port buffers
-# and a strip of 72 rows, and reached 46.3%. With the slice's SRAM column on its east edge,
-# every slice's south pins lie west of the keep-out.
+# The die is the slice row over a strip for the top's logic. Above the slices, a band of two
+# rows: against the slices, the row of the 672 TDC port buffers, which sign-off wants at
+# every port that switches, each under its port on the die's north edge; above it, a row
+# left without cells, since pdngen joins no TopMetal1 strap to a rail on the core's north
+# edge (PDN-0179 with the buffer row there, runs/release_1_1.rst) and joins both rails of
+# the buffer row to the channel straps when the row lies against the slices. The strip is
+# the lowest that holds the keep-out, 68 rows (260.82 um from the die's edge). The channels
+# between slices hold only the TopMetal1 strap pair (8.40 um) and are 12.96 um wide, which
+# gives back to the strip's utilization the core area that the band takes. The first two
+# outlines had a band of five rows and a strip of 72 rows, and reached 46.3%; the third had
+# no band and 20.16 um channels. With the slice's SRAM column on its east edge, every
+# slice's south pins lie west of the keep-out.
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE_LEF))
 SLICE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(SLICE_LEF))
-export SLICE_CHANNEL = 20.16
+export SLICE_CHANNEL = 12.96
+export TDC_BAND_HEIGHT = 7.56
 STRIP_HEIGHT = 257.04
 export KEEPOUT_SIZE = 250.00
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 3.78
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_X) + 4 * $(SLICE_WIDTH) + 3 * $(SLICE_CHANNEL) }')
-DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_Y) + $(STRIP_HEIGHT) + $(SLICE_HEIGHT) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 2 * $(CORE_MARGIN_Y) + $(STRIP_HEIGHT) + $(SLICE_HEIGHT) + $(TDC_BAND_HEIGHT) }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_WIDTH) - $(CORE_MARGIN_X), $(DIE_HEIGHT) - $(CORE_MARGIN_Y) }')
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl

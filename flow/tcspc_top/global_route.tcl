@@ -18,8 +18,8 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        # The TDC nets, a few um from the die's edge into the slice, are left untouched.
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+        # A TDC pin's net runs a few um to its port buffer in the row above the slice.
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match tdc_* [[$iterm getMTerm] getName]]} {
             continue
         }
         set places {}

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match tdc_* [[$iterm getMTerm] getName]]} {
             continue
         }
         if {[$iterm isInputSignal]} {
