@@ -45,10 +45,11 @@ lie above that slice. The span of each channel follows.
 The order of pins within a group is set by the pin placement script and is
 given exactly by the LEF abstract.
 
-Each TDC pin is wired straight to the slice pin below it, 3.78 um from the
-die's edge, with no buffer in the block, so the TDC's drivers see the slice's
-input pins and the slice's ``tdc_dither`` outputs drive the chip's wires
-directly. Their timing is that of the slice's port budgets on ``tclk``.
+Each TDC pin has one port buffer in the row above the slices, under the pin,
+between the pin and the slice pin below it: the TDC's drivers see one buffer
+input per pin, and the slice's ``tdc_dither`` outputs reach the chip's wires
+through a buffer. Their timing is that of the slice's port budgets on ``tclk``
+with the buffer's delay added.
 
 Power
 -----

@@ -23,8 +23,9 @@ readout and the register ring.
 
 The slice ports are listed in the Interface document, section Slice boundary.
 Every ``hclk`` signal that crosses the boundary is registered on both sides. The
-TDC ports are the only ``tclk`` signals at the boundary, and they run straight
-from the north edge of the die into the slices.
+TDC ports are the only ``tclk`` signals at the boundary, and they run from the
+north edge of the die into the slices through one port buffer each, in a row
+above the slices.
 
 Clocks and modes
 ----------------
@@ -589,9 +590,12 @@ SRAM                     402.61 x 219.77       kit macro
 page-unit channel        37.27                 the slice height, on the row grid
 slice                    775.20 x 979.02       SRAM column, 52% for the cell area, and
                                                at most 760,000 um2 of die
-channel between slices   20.16                 the 40 um allowed, less what routing needs
+channel between slices   12.96                 the TopMetal1 strap pair (8.40 um) and
+                                               its clearance to the slices
+TDC band                 7.56                  the port buffers' row against the slices
+                                               and an empty row on the core's north edge
 strip                    260.82                the keep-out, the lowest strip that holds it
-die                      3,181.44 x 1,243.62   slice row, channels, strip and margins
+die                      3,159.84 x 1,251.18   slice row, channels, band, strip and margins
 =======================  ====================  ===========================================
 
 The outline follows from 52% at both levels and the ratio of 2.5:1. The slice
@@ -603,23 +607,28 @@ The page-unit channels are what remains of the height, 37.27 um once the SRAM
 origins are on the row grid, against 60 um in the first outline, and the page
 units spill west of the column where they need room.
 
-The die is four slices and three channels wide plus its margins, 3,181.44 um.
-The slices stand against the north edge of the core, and the TDC ports on the
-die's edge 3.78 um above their pins feed them straight, with no port buffer.
-The keep-out needs a strip of 260 um at least, and the strip is the lowest
-that holds it: 257.04 um of rows (68 rows) above the core margin, 260.82 um
-from the die edge. The die is then 1,243.62 um tall, 2.56:1 and 3,956,502 um2,
-within the die area of 4,090,000 um2. For 2.5:1 its height would be
-1,272.6 um.
+The die is four slices and three channels wide plus its margins, 3,159.84 um.
+The channels carry only the TopMetal1 strap pair that joins the grid over the
+slices to the strip, since no signal of the top crosses them. Above the slices
+is a band of two rows. The row against the slices holds the 672 TDC port
+buffers, each under its port on the die's north edge. The row above it, on
+the core's north edge, holds no cells: the power grid joins no strap to a rail
+on that edge, while both rails of the row against the slices reach the
+channels' straps (``runs/top_tdc_band.rst``). The keep-out needs a strip of
+260 um at least, and the strip is the lowest that holds it: 257.04 um of rows
+(68 rows) above the core margin, 260.82 um from the die edge. The die is then
+1,251.18 um tall, 2.53:1 and 3,953,529 um2, within the die area of
+4,090,000 um2.
 
 The register file lies in sections beside their users, and the slices' south
 pins all stand west of the keep-out, so far fewer nets cross the middle of the
 strip than in the first outline, where the strip needed 378 um for its
-routing. The top's cells at placement take 51.5% of the core beside the
-slices and the keep-out (418,519 um2 over 812,713 um2, run top-third-outline).
+routing. The top's cells at placement take 52.4% of the core beside the
+slices and the keep-out (424,203 um2 over 809,751 um2, run top-tdc-band).
 The second outline had a band of five rows above the slices for the buffers of
 the TDC ports and a strip of 72 rows, and its cells took 46.3% (run
-release-1.0). The queues and allocators are placed in a region at the middle
+release-1.0); the third had no band and channels of 20.16 um, and took 51.5%
+(run top-third-outline), but left the TDC ports without port buffers. The queues and allocators are placed in a region at the middle
 of the strip that stops 16 rows below the slices, so that each slice's
 register section keeps the strip under that slice's pins; at full height the
 region covered slice 2's pins, and global routing overflowed along its edge
