@@ -63,3 +63,17 @@ and is listed in ``signoff/pending``. The ways left are a grid of its own for
 the band (straps that pdngen can repair into, or rails joined to the channel
 straps by a script after pdngen) or a band of more rows with a lower strip
 elsewhere; neither was tried.
+
+release-1.1-third
+-----------------
+
+``make signoff`` in a fresh clone of commit b662f06 (the band of TDC port
+buffers, ``top_tdc_band.rst``) with an empty build folder, from 19:52. The
+slice and the top were built again from synthesis at 8 threads. The top's
+global route gave no overflow; detailed routing took 5,690 s and ended with
+no violation; one round of antenna repair left no net over the limit. The
+flow's final report gives setup +0.35 ns and TNS 0 on its own parasitics.
+
+While ``make signoff`` ran its checks, ``signoff run signoff/tcspc_top.toml
+--record`` ran on the same databases with an output folder of its own, to
+write the record of the new outline (``runs/signoff.csv``).

@@ -41,16 +41,20 @@ bench, coverage, mutants, gate-level simulation, power and IR. The hand-off
 views are built by make (below), the hold-fix summary is in `doc/hold_fix.rst`
 and the integration notes in `doc/integration.rst`.
 
-**Open since release 1.0.** The flow now builds the top on a third outline
-(strip of 68 rows, no row above the slices, 3,181.44 x 1,243.62 um) that
-raises the top's utilization to 51.5% at placement (run top-third-outline).
-Its first whole run (release-1.1-first, `runs/release_1_1.rst`) did not pass
-sign-off at the top: the 672 TDC ports have no port buffer (listed in
-`signoff/pending`), and its antenna, fanout and record misses were repaired
-in the flow afterwards but not yet run again as a whole. A row above the
-slices for the TDC port buffers was tried and stopped in the power grid
-(PDN-0179). Release 1.0's figures below are of the second outline (commit
-da103a3), not of what the current flow builds.
+**Open since release 1.0.** The flow now builds the top on the third outline
+with a band of two rows above the slices (commit b662f06,
+`runs/top_tdc_band.rst`): the row against the slices holds the 672 TDC port
+buffers that sign-off wants at every port that switches, the row above it on
+the core's north edge stays empty because the power grid reaches no rail
+there, and the channels between slices are 12.96 um, so that the top's
+utilization at placement is 52.4% (run top-tdc-band). The die is
+3,159.84 x 1,251.18 um (2.53:1, 3,953,529 um2). Its whole run from a clean
+checkout, release-1.1-third (`runs/release_1_1.rst`), routed with no
+violation and no antenna over the limit; its sign-off verdicts are in that
+record. The earlier attempts on the third outline (release-1.1-first without
+port buffers, release-1.1-second with one row that the power grid could not
+serve) are in the same record. Release 1.0's figures below are of the second
+outline (commit da103a3), not of what the current flow builds.
 
 **Open.** Three of the project's own bars at the top are missed and stand in
 `signoff/pending` with their figures and causes, with one antenna finding
