@@ -77,3 +77,25 @@ flow's final report gives setup +0.35 ns and TNS 0 on its own parasitics.
 While ``make signoff`` ran its checks, ``signoff run signoff/tcspc_top.toml
 --record`` ran on the same databases with an output folder of its own, to
 write the record of the new outline (``runs/signoff.csv``).
+
+The slice passed (``SIGNOFF PASS tcspc_slice``, 30 checks). The top's
+``--record`` run, read while it was still running at 23:24, had passed lock,
+design, size, structure, placement, grid, equivalence, antenna, crossings,
+macros, slack (39 items) and corners (12 items). Its electrical check passed
+all 20 items of the design, the port buffers included, and failed only
+because ``signoff/pending`` still listed the TDC port buffers (the row is
+removed since). Its routing check failed on 4 shorts, one at each slice::
+
+    fail shorts: 4 shorts: VDD to the obstruction of u_slice0 on Metal1 at 395.447 1239.730 um, ...
+
+The port buffers' row lies against the slices' north edge, the only place
+where the power grid served it (``top_tdc_band.rst``), and its Metal1 VDD
+rail, 0.44 um wide on the row's edge, reaches 0.22 um into each slice's
+outline. The slice's abstract is written with ``-bloat_occupied_layers`` and
+declares the slice's whole area an obstruction on Metal1, while the slice's
+own Metal1 ends about 3.3 um inside its edge (its core margin). The drawn
+shapes keep their spacing; the abstract, which integration reads, shows the
+overlap. The miss is listed in ``signoff/pending`` with this cause. The ways
+left are an abstract whose Metal1 obstruction stops short of the slice's
+edge, or a rail drawn short of the slice; neither was tried, since each needs
+another whole run.
