@@ -50,8 +50,11 @@ there, and the channels between slices are 12.96 um, so that the top's
 utilization at placement is 52.4% (run top-tdc-band). The die is
 3,159.84 x 1,251.18 um (2.53:1, 3,953,529 um2). Its whole run from a clean
 checkout, release-1.1-third (`runs/release_1_1.rst`), routed with no
-violation and no antenna over the limit; its sign-off verdicts are in that
-record. The earlier attempts on the third outline (release-1.1-first without
+violation and no antenna over the limit. The slice passed sign-off. At the
+top the port buffers now pass, and sign-off's routing check finds 4 shorts:
+the buffer row's Metal1 VDD rail reaches 0.22 um into each slice's abstract,
+whose Metal1 obstruction covers the whole slice (listed in
+`signoff/pending`, not yet repaired). The earlier attempts on the third outline (release-1.1-first without
 port buffers, release-1.1-second with one row that the power grid could not
 serve) are in the same record. Release 1.0's figures below are of the second
 outline (commit da103a3), not of what the current flow builds.
