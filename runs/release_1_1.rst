@@ -99,3 +99,25 @@ overlap. The miss is listed in ``signoff/pending`` with this cause. The ways
 left are an abstract whose Metal1 obstruction stops short of the slice's
 edge, or a rail drawn short of the slice; neither was tried, since each needs
 another whole run.
+
+``make signoff``'s own run of the top (``build/signoff/tcspc_top``), read at
+23:50 before it ended, failed three more checks, besides the pending row of
+the port buffers that had still been listed in that checkout:
+
+- routing: the same 4 shorts.
+- clocks: clock-pin slew 266 ps at the typical corner against 150, in both
+  modes, on ``u_page_registers.bank_map1[30]$_DFF_PN1_/CLK``; 7 of 3,855 clock
+  pins over. release-1.1-first passed this check; the gated clock of that word
+  was not traced.
+- ir: static drop on VDD 1.2121% (14.5 mV) against 1%, at the port buffer
+  ``input23`` (13.41, 1,240.01 um). The buffers' VDD rail joins the grid only
+  at the TopMetal1 straps of the three channels between slices, so the
+  buffers at the die's west and east ends hang on up to 775 um of Metal1 rail.
+
+It passed lock, design, size, placement, structure, antenna, grid, crossings,
+equivalence, macros, parasitics, corners, slack (39 items), constrained,
+exceptions, sdc, LVS, bench, power, coverage, DRC (the main rules), gate-level
+simulation and rtl. All three misses stand in ``signoff/pending``. The band
+solved the port buffers and brought two misses of its own (the shorts and
+the drop); the next run needs straps for the band and a rail or an abstract
+that keeps clear of the slices.

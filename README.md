@@ -53,8 +53,11 @@ checkout, release-1.1-third (`runs/release_1_1.rst`), routed with no
 violation and no antenna over the limit. The slice passed sign-off. At the
 top the port buffers now pass, and sign-off's routing check finds 4 shorts:
 the buffer row's Metal1 VDD rail reaches 0.22 um into each slice's abstract,
-whose Metal1 obstruction covers the whole slice (listed in
-`signoff/pending`, not yet repaired). The earlier attempts on the third outline (release-1.1-first without
+whose Metal1 obstruction covers the whole slice. It also misses the static
+drop on VDD (1.21% against 1%, at a port buffer at the die's west end, whose
+rail joins the grid only in the channels between slices) and clock slew at
+the typical corner on 7 clock pins of one bank-map word (266 ps against 150).
+All three are listed in `signoff/pending` and not yet repaired. The earlier attempts on the third outline (release-1.1-first without
 port buffers, release-1.1-second with one row that the power grid could not
 serve) are in the same record. Release 1.0's figures below are of the second
 outline (commit da103a3), not of what the current flow builds.
