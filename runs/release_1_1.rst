@@ -121,3 +121,11 @@ simulation and rtl. All three misses stand in ``signoff/pending``. The band
 solved the port buffers and brought two misses of its own (the shorts and
 the drop); the next run needs straps for the band and a rail or an abstract
 that keeps clear of the slices.
+
+The project's checks in the same ``make signoff``: the floorplan checks of
+both levels pass (the top at 52.4%, 2.525:1), the clock reports of both
+levels pass at all three corners (top skew 0.420 ns on hclk and 0.430 ns on
+tclk with the slices' registers, bar 0.6; insertion at most 4.527 ns), the
+hold buffers are 4.91% of the slice and 0.28% of the top, and the slice's
+strict antenna reading passes. The pending rows top_utilization and
+top_clock_skew, which held release 1.0's figures, are therefore removed.

@@ -57,7 +57,11 @@ whose Metal1 obstruction covers the whole slice. It also misses the static
 drop on VDD (1.21% against 1%, at a port buffer at the die's west end, whose
 rail joins the grid only in the channels between slices) and clock slew at
 the typical corner on 7 clock pins of one bank-map word (266 ps against 150).
-All three are listed in `signoff/pending` and not yet repaired. The earlier attempts on the third outline (release-1.1-first without
+All three are listed in `signoff/pending` and not yet repaired. In the same run the
+project's floorplan check passes at the top (52.4%) and so does its clock
+report (skew 0.420 ns on hclk and 0.430 ns on tclk, bar 0.6), so the pending
+rows for top utilization and top clock skew are removed; the list of release
+1.0's misses below is release 1.0's. The earlier attempts on the third outline (release-1.1-first without
 port buffers, release-1.1-second with one row that the power grid could not
 serve) are in the same record. Release 1.0's figures below are of the second
 outline (commit da103a3), not of what the current flow builds.
