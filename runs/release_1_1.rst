@@ -129,3 +129,15 @@ tclk with the slices' registers, bar 0.6; insertion at most 4.527 ns), the
 hold buffers are 4.91% of the slice and 0.28% of the top, and the slice's
 strict antenna reading passes. The pending rows top_utilization and
 top_clock_skew, which held release 1.0's figures, are therefore removed.
+
+The ``--record`` run ended with the same misses as ``make signoff``'s run and
+two more, LVS and levels, because it had started before the slice's own
+sign-off run existed ("nothing shows that this macro is clean"); in the same
+way it counted no power for the slices (28.5 mW). Its figures went into
+``runs/signoff.csv``, and the power figure was written again by ``signoff run
+--only power --record`` once the slice's run existed (79.886 mW, as in
+``make signoff``'s run). Against the old record, ``make signoff``'s run had
+failed the record on the new outline's figures (excepted endpoints 8,223
+against 8,215, wire length 1.994e6 against 2.154e6 um, and others). The
+strict antenna reading of the top passed in this run, so the pending row
+top_strict_antenna, which held release 1.0's finding, is removed.
