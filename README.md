@@ -60,8 +60,11 @@ the typical corner on 7 clock pins of one bank-map word (266 ps against 150).
 All three are listed in `signoff/pending` and not yet repaired. In the same run the
 project's floorplan check passes at the top (52.4%) and so does its clock
 report (skew 0.420 ns on hclk and 0.430 ns on tclk, bar 0.6), so the pending
-rows for top utilization and top clock skew are removed; the list of release
-1.0's misses below is release 1.0's. The earlier attempts on the third outline (release-1.1-first without
+rows for top utilization and top clock skew are removed, and so is the row
+for the stricter antenna reading, which passes at both levels. Flat and
+hierarchical timing still differ by more than 0.040 ns on 38 of 168 slice
+port groups (flat timing itself meets setup, +0.146 ns, and hold, +0.043 ns).
+The list of release 1.0's misses below is release 1.0's. The earlier attempts on the third outline (release-1.1-first without
 port buffers, release-1.1-second with one row that the power grid could not
 serve) are in the same record. Release 1.0's figures below are of the second
 outline (commit da103a3), not of what the current flow builds.
