@@ -141,3 +141,11 @@ failed the record on the new outline's figures (excepted endpoints 8,223
 against 8,215, wire length 1.994e6 against 2.154e6 um, and others). The
 strict antenna reading of the top passed in this run, so the pending row
 top_strict_antenna, which held release 1.0's finding, is removed.
+
+The routed top of release-1.1-third (``make top-picture``'s script on its
+final database): the slices along the north edge with the band of port
+buffers above them, the top's logic in the strip, the keep-out in the
+south-east corner. Its congestion map at global route is that of run
+top-tdc-band (``top_tdc_band_congestion.png``), which it equals.
+
+.. image:: tcspc_top_release_1_1_third.png
