@@ -149,3 +149,12 @@ south-east corner. Its congestion map at global route is that of run
 top-tdc-band (``top_tdc_band_congestion.png``), which it equals.
 
 .. image:: tcspc_top_release_1_1_third.png
+
+``make signoff`` ended after 5,856 s of checks with 14 steps passed and 2
+failed: the top's sign-off (SIGNOFF FAIL on routing, ir, clocks, the stale
+electrical row and record; 26 passed) and flat timing. The slice's sign-off,
+both floorplan checks, both clock reports, both hold-buffer counts, both
+strict antenna readings, the hold-fix summary, the integration tables, the
+scan shifts of both levels and the reset check passed. Sign-off's figures for
+the top: setup +0.175 ns, hold +0.043 ns, cell area 458,874 um2, wire length
+1.994 m, power 79.9 mW.

@@ -34,6 +34,7 @@ release-1.1-first      tcspc_top    final  +0.136  0       +0.025    0         n
 release-1.1-second     tcspc_top    grt    n/a     n/a     n/a       187686    n/a  n/a         release_1_1.rst
 top-tdc-band-first     tcspc_top    grt    n/a     n/a     n/a       17        n/a  n/a         top_tdc_band.rst
 top-tdc-band           tcspc_top    grt    +0.07   0       +0.083    0         n/a  458,684     top_tdc_band.rst
+release-1.1-third      tcspc_top    final  +0.175  0       +0.043    0         0    458,874     release_1_1.rst
 =====================  ===========  =====  ======  ======  ========  ========  ===  ==========  =========================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the
