@@ -237,6 +237,69 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1028 "$leaves_moved clock leaves moved to their sinks, $feed_repeaters repeaters"
 
+# leaves strung along the strip
+# Some leaves' sinks lie in a line along the strip: in run release-1.1-fourth the leaf
+# clkbuf_leaf_123_hclk_regs, in the middle of its sinks, drove seven registers over 810 um
+# at the strip's south edge, and they were the domain's latest (4.20 ns against a mean of
+# 3.85 ns, slow corner, sign-off extraction), 0.57 ns after the earliest. A leaf whose sinks
+# span more than 500 um across is split at their median: it keeps the western half and moves
+# to its middle, and a buffer of the same kind on the same input takes the eastern half from
+# theirs. An input net that already drives eight sinks, the library's fanout limit, keeps
+# its leaf whole.
+set split_span [expr {round(500 * $micron)}]
+set leaves_split 0
+proc box_middle {iterms} {
+    set xs [lmap iterm $iterms {[$iterm getBBox] xCenter}]
+    set ys [lmap iterm $iterms {[$iterm getBBox] yCenter}]
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} {
+        continue
+    }
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    set leaf 1
+    foreach iterm $sinks {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+        }
+    }
+    set input [[$inst findITerm A] getNet]
+    if {!$leaf || $input eq "NULL" || [llength [$input getITerms]] - 1 >= 8} {
+        continue
+    }
+    set ranked [lsort -integer -index 0 [lmap iterm $sinks {list [[$iterm getBBox] xCenter] $iterm}]]
+    set span [expr {[lindex $ranked end 0] - [lindex $ranked 0 0]}]
+    if {$span <= $split_span} {
+        continue
+    }
+    set half [expr {[llength $ranked] / 2}]
+    set west [lmap entry [lrange $ranked 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set east [lmap entry [lrange $ranked $half end] {lindex $entry 1}]
+    set master [$inst getMaster]
+    lassign [box_middle $west] x y
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    lassign [box_middle $east] x y
+    set net [clock_buffer $block $master $x $y [$inst getName]_east $input]
+    foreach iterm $east {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr leaves_split
+    utl::info FLW 1034 [format "%s: %d sinks over %.0f um split at their median, %d to a new buffer" \
+        [$inst getName] [llength $sinks] [expr {$span / double($micron)}] [llength $east]]
+}
+utl::info FLW 1035 "$leaves_split clock leaves split"
+
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -517,6 +580,121 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 957 "$taps tclk lock-up latches on taps of the slice tree, $tap_delays delay buffers"
 
+# hclk lock-up latches on taps of the register tree
+# The tree builder hangs the hclk lock-up latches that end chain segments beside the slices'
+# scan pins on leaves of the top's register tree whose other sinks lie 250 to 430 um away.
+# With a buffer of their own beside each on that leaf net (the rule below), latches 4 and 6
+# arrived at 4.41 and 4.30 ns, after the latest register (4.20 ns) and 0.56 ns after the
+# registers' mean, and set the domain's spread at 0.78 ns (run release-1.1-fourth, slow
+# corner, sign-off extraction): the leaf's own long net, then a buffer, then the latch. Such a
+# latch now gets a tap of its own on the input of the register leaf nearest to it, a buffer
+# beside that leaf at the same depth of the tree, whose only load is the latch, with a run
+# of repeaters if the latch lies more than 300 um away. Delay buffers at the tap then bring
+# it to the registers' mean arrival. Leaves behind a clock gate are left out, and a leaf
+# input that already drives eight sinks, the library's fanout limit, is passed over for the
+# next nearest.
+set hclk_leaves [dict create]
+foreach pin $register_pins {
+    if {[lmap found [get_property $pin clocks] {get_full_name $found}] ne "hclk"} {
+        continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    # a leaf behind a clock gate would gate the latch too
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"
+        && [clock_gate_of [[$driver getInst] findITerm A]] eq ""} {
+        dict set hclk_leaves [[$driver getInst] getName] [$driver getInst]
+    }
+}
+set hclk_target [clock_mean $register_pins hclk $corner]
+set latch_reach [expr {round(250 * $micron)}]
+set hclk_taps 0
+set hclk_tap_delays 0
+proc clock_reach {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set from [$driver getBBox]
+    set reach 0
+    foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} {
+            continue
+        }
+        set box [$sink getBBox]
+        set reach [expr {max($reach, abs([$from xCenter] - [$box xCenter]) + abs([$from yCenter] - [$box yCenter]))}]
+    }
+    return $reach
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} {
+        continue
+    }
+    set pin [$inst findITerm GATE_N]
+    set sta_pin [get_pins "[$inst getName]/GATE_N"]
+    if {[lmap found [get_property $sta_pin clocks] {get_full_name $found}] ne "hclk"} {
+        continue
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 1029 "lock-up latch [$inst getName] has no clock"
+    }
+    if {[clock_reach $net] <= $latch_reach} {
+        continue
+    }
+    set to [$pin getBBox]
+    set ranked {}
+    dict for {name leaf} $hclk_leaves {
+        set input [[$leaf findITerm A] getNet]
+        if {[llength [$input getITerms]] - 1 >= 8} {
+            continue
+        }
+        set box [$leaf getBBox]
+        set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend ranked [list [expr {abs($leaf_x - [$to xCenter]) + abs($leaf_y - [$to yCenter])}] $name $leaf_x $leaf_y]
+    }
+    if {![llength $ranked]} {
+        utl::error FLW 1030 "no hclk register leaf with a free input for [$inst getName]"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] distance leaf_name leaf_x leaf_y
+    set leaf [dict get $hclk_leaves $leaf_name]
+    set name [$inst getName]
+    set feed [clock_buffer $block $tap_master $leaf_x $leaf_y ${name}_tap [[$leaf findITerm A] getNet]]
+    if {$distance > $step} {
+        set feed [clock_run $block $tap_master $feed [list $leaf_x $leaf_y] [list [$to xCenter] [$to yCenter]] $step ${name}_run]
+    }
+    $pin disconnect
+    $pin connect $feed
+    estimate_parasitics -placement
+    set head [[$block findInst ${name}_tap] findITerm A]
+    set added 0
+    set step_ns 0
+    set last {}
+    while {1} {
+        set behind [expr {$hclk_target - [clock_mean [list $sta_pin] hclk $corner]}]
+        if {$last ne ""} {
+            set step_ns [expr {($last - $behind) / $count}]
+        }
+        if {$behind < $tolerance} {
+            break
+        }
+        set count [expr {$step_ns > 0.01 ? max(1, int($behind / $step_ns)) : 1}]
+        if {$added + $count > 40} {
+            utl::error FLW 1031 "$name still [format %.3f $behind] ns early after $added delay buffers"
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            clock_delay $block $delay_cell $head ${name}_delay[incr added]
+        }
+        set last $behind
+        estimate_parasitics -placement
+    }
+    incr hclk_taps
+    incr hclk_tap_delays $added
+    utl::info FLW 1032 [format "%s: tap beside %s, %.0f um away, %d delay buffers, arrival %.3f ns against %.3f ns" $name \
+        $leaf_name [expr {$distance / double($micron)}] $added [clock_mean [list $sta_pin] hclk $corner] $hclk_target]
+}
+utl::info FLW 1033 "$hclk_taps hclk lock-up latches on taps of the register tree, $hclk_tap_delays delay buffers"
+
 # other lock-up latches far from their clock's driver
 # The tclk latches have their taps above. Before those, the tree builder hung the few
 # sinks of the small tclk tree on the leaf nets of its first split:
@@ -528,7 +706,6 @@ utl::info FLW 957 "$taps tclk lock-up latches on taps of the slice tree, $tap_de
 # 1.6 mm away, kept 267 ps of slew (release run). A run of repeaters from the driver
 # instead made the edge 0.57 ns later, and hold repair in shift then strung over 190
 # buffers on the slices' scan outputs without mending the latch's input.
-set latch_reach [expr {round(250 * $micron)}]
 set latch_buffers 0
 set latch_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach inst [$block getInsts] {
@@ -540,26 +717,14 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         utl::error FLW 968 "lock-up latch [$inst getName] has no clock"
     }
-    if {[string match "*_tap_out" [$net getName]] || [string match "*_run_*_out" [$net getName]]} {
+    if {[string match "*_tap_out" [$net getName]] || [string match "*_run_*_out" [$net getName]]
+        || [string match "*_delay*_out" [$net getName]]} {
         continue
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {[$net getFirstOutput] eq "NULL" || [clock_reach $net] <= $latch_reach} {
         continue
     }
-    set from [$driver getBBox]
     set to [$pin getBBox]
-    set reach 0
-    foreach sink [$net getITerms] {
-        if {[$sink isOutputSignal]} {
-            continue
-        }
-        set box [$sink getBBox]
-        set reach [expr {max($reach, abs([$from xCenter] - [$box xCenter]) + abs([$from yCenter] - [$box yCenter]))}]
-    }
-    if {$reach <= $latch_reach} {
-        continue
-    }
     $pin disconnect
     $pin connect [clock_buffer $block $latch_master [$to xCenter] [$to yCenter] [$inst getName]_clock $net]
     incr latch_buffers
