@@ -146,12 +146,38 @@ readings, not of a path, and the check reports them until they are removed.
   sign-off counts its own registers only, and flat timing counts the slices'
   too. On ``tclk``, whose registers are nearly all in the slices, the two means
   differ, which moves every ``tdc_*`` path and the ``tclk`` scan inputs. In
-  run release-1.0, where five of the top's nine ``tclk`` sinks are lock-up
-  latches, the ``tdc_*`` paths of every slice differ by 0.17 to 0.19 ns.
-- The model is written from the functional constraints. In shift mode the
-  resets ``hrst_n`` and ``trst_n`` take the ``test_mode`` bypass, which is
-  0.95 ns longer, so the top's reading of these paths is optimistic by that
-  much against about 25 ns of slack.
+  run release-1.1-fourth the top's nine ``tclk`` registers average 4.085 ns at
+  the slow corner and the slices' 2,308 average 3.852 ns in the flat reading,
+  and the ``tdc_*`` paths of every slice differ by 0.15 to 0.17 ns (0.04 ns at
+  the fast corner). Part of the gap is the aim of the tree step: it places the
+  slices' registers at the pin's arrival plus the insertion in the slice's
+  views, and ``report_corner.tcl`` times that insertion with the slice SDC's
+  driving cell on the clock ports, whose delay into the pin's net (0.098 ns on
+  ``hclk`` at the slow corner) the top's own tree delay replaces in place. The
+  views read 1.177 ns (``hclk``) and 1.144 ns (``tclk``) behind the pins where
+  the slices' registers in place read 1.06 and 0.97 ns. Bringing the top's
+  ``tclk`` registers to the slices' mean moves the ``tdc_*`` inputs' hold at
+  the fast corner from 0.09 ns to about 0.05 ns in the top's reading (the flat
+  reading's figure now), under the flow's hold margin of 0.08 ns, and hold
+  repair would then put delay cells into the buffer row, which has no room for
+  them. Not yet changed.
+- In shift mode the reset pins are bounded by one tester period with
+  ``set_max_delay -ignore_clock_latency``. Flat, the bound leaves out the
+  capturing register's whole clock latency. The model's recovery arcs at
+  ``hrst_n`` and ``trst_n`` are checks against the slice's clock pin, so they
+  hold the slice's own clock insertion behind the pin, which a bound at the top
+  does not remove. The top's reading of these paths is therefore optimistic by
+  the capturing register's insertion inside the slice: 1.062 ns on ``hrst_n``
+  and 0.890 ns on ``trst_n`` at the slow corner (run release-1.1-fourth),
+  against about 27 ns of slack. In the functional mode the same pins are
+  driven by the top's reset synchronizers and timed as recovery checks with
+  clock latency on both sides, and the readings agree. Timing the reset pins
+  in shift as clocked inputs, like the scan inputs, would make the readings
+  alike. A trial of that constraint on the databases of run
+  release-1.1-fourth (the sign-off command's slack group only) read removal
+  misses of -0.09 to -0.10 ns from ``rst_n`` to the ``tclk`` reset
+  synchronizer's first stage at every corner, which the top's flow, timing
+  the functional constraints, does not repair. Not yet changed.
 - Hold on ``scan_in[0]`` of ``u_slice0`` reads 0.07 to 0.10 ns worse in the
   top's reading at every corner. The cause has not been found.
 
