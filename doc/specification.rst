@@ -173,11 +173,13 @@ readings, not of a path, and the check reports them until they are removed.
   driven by the top's reset synchronizers and timed as recovery checks with
   clock latency on both sides, and the readings agree. Timing the reset pins
   in shift as clocked inputs, like the scan inputs, would make the readings
-  alike. A trial of that constraint on the databases of run
-  release-1.1-fourth (the sign-off command's slack group only) read removal
-  misses of -0.09 to -0.10 ns from ``rst_n`` to the ``tclk`` reset
-  synchronizer's first stage at every corner, which the top's flow, timing
-  the functional constraints, does not repair. Not yet changed.
+  alike, but the specification gives the reset pins no port budget, and
+  sign-off's constraint check then fails (``input_delay/shift``: no port limit
+  gives ``input_ns`` for ``rst_n``, ``link_rst_n`` and ``ring_rst_n``). Two
+  trials of that constraint on the top's databases, with the sign-off
+  command's constraint and slack groups only, are recorded with run
+  release-1.1-fifth; the bound stays, and these eight groups stay over the
+  margin.
 - Hold on ``scan_in[0]`` of ``u_slice0`` reads 0.07 to 0.10 ns worse in the
   top's reading at every corner. The cause has not been found.
 

@@ -240,3 +240,141 @@ groups differ by more than 0.040 ns from the hierarchical reading, up to
 TDC ports at the slow corner (0.25 ns in release-1.1-third). ``make signoff``
 ended at 07:27 after 6,344 s of checks: 13 steps passed, 3 failed
 (signoff-top on the record, clocks-top, flat-timing).
+
+release-1.1-fifth
+-----------------
+
+Commit 94ddd8d changes the top's clock tree step (``post_cts.tcl``) and
+nothing else that the build reads:
+
+- An hclk scan lock-up latch whose clock net reaches more than 250 um gets a
+  tap of its own, a buffer beside the nearest ungated register leaf on that
+  leaf's input, and delay buffers at the tap until it arrives with the
+  registers' mean. In release-1.1-fourth the latches ``scan_lockup4_0`` and
+  ``scan_lockup6_0`` stood behind buffers of their own at the far end of long
+  leaf nets and set the hclk spread at 0.781 ns.
+- A leaf whose sinks span more than 500 um across is split at their median
+  into two buffers on the same input. In release-1.1-fourth
+  ``clkbuf_leaf_123_hclk_regs`` drove seven registers over 810 um, the
+  domain's latest (4.203 ns at the slow corner).
+
+In the work tree the tree step alone read, on its own estimate at the slow
+corner, a flop spread of 0.396 ns against 0.450 ns before, with the three
+tapped latches at 3.97 to 4.14 ns inside the flops' 3.75 to 4.14 ns (the
+fourth latch's net, on a split leaf, no longer reached 250 um). Four leaves
+were split (two hclk register leaves, one leaf of four queue-word clock
+gates, and one ``tclk`` leaf over 2,375 um).
+
+The run: a fresh clone of commit 94ddd8d, with the build folder of
+release-1.1-fourth copied in, from 08:08 on 2026-12-23. The stages are
+redone by the content of their inputs, so ``make top-views`` began at the
+top's tree stage, and the slice, its views and its sign-off run are those of
+release-1.1-fourth. Each stage ran at 8 threads.
+
+- Tree stage 472 s. Global route: no overflow on any layer, setup +0.038 ns
+  at the slow corner and hold +0.083 ns at the fast one on the flow's
+  estimate; 48 hold cells (0.17% of the cell area).
+- Detailed route 2,348 s to 0 violations; one antenna round mended the 13
+  nets over the limit and left none.
+- The flow's final report: worst setup +0.29 ns, TNS 0.
+
+The layout (``tcspc_top_release_1_1_fifth.png``) and the global-route
+congestion (``tcspc_top_release_1_1_fifth_congestion.png``) are drawn by
+``make top-picture`` on its databases.
+
+``signoff run signoff/tcspc_top.toml --record`` on these databases, with the
+slice's sign-off run of release-1.1-fourth in place::
+
+    SIGNOFF PASS tcspc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup +0.196 ns (func, slow) and hold +0.058 ns (fast) over both
+modes and every corner, 456,064 um2 of cells, die 3,969,744 um2, 79.57 mW,
+VDD drop 0.454%, clock slew 84.8 ps at most (135.7 ps in release-1.1-fourth),
+port skew 0.071 ns. Against release-1.1-fourth's record the figures moved by
+less than 0.1% (cell area +132 um2) and the exceptions cover the same 8,219
+endpoints; the record was written to ``runs/signoff.csv``.
+
+``signoff run signoff/tcspc_top.toml --release`` then ran on the same
+databases with an output folder of its own and compared the record::
+
+    SIGNOFF PASS tcspc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's checks, each run by hand on these databases and the sign-off
+parasitics:
+
+==================================  =======  ===========================================================
+step                                verdict  reading
+==================================  =======  ===========================================================
+``check_floorplan_top.py``          PASS     6 items, 51.3%, 2.536:1
+``clock_report.sh tcspc_top``       PASS     3 corners; hclk spread at slow 0.487 ns over the registers
+                                             (0.781 in release-1.1-fourth), 0.501 ns over the domain;
+                                             tclk 0.235 / 0.460 ns; crossing pairs 0.277 ns
+``clock_report.sh tcspc_slice``     PASS     3 corners
+``hold_buffers.sh``, both levels    PASS     slice 4.91%, top 0.17%
+``strict_antenna.sh tcspc_top``     PASS     no marker
+``scan_flush.sh``, ``_top.sh``      PASS     2 of 2 and 8 of 8 chains
+``xcheck.sh``                       PASS     3 of 3
+``hold_fix.py``, tables             written ``doc/hold_fix.rst``, ``doc/integration_tables.rst``
+``flat_timing.sh``                  FAIL     44 of 168 groups over 0.040 ns; flat setup +0.151 ns,
+                                             hold +0.055 ns
+==================================  =======  ===========================================================
+
+The stricter antenna reading of the slice was not run again, since its GDS is
+release-1.1-fourth's, where it passed.
+
+Flat timing's misses, by group: ``hrst_n`` (1.068 ns) and ``trst_n``
+(0.896 ns) in shift on every slice; the ``tdc_*`` groups at the slow corner,
+0.156 to 0.179 ns, where the hierarchical reading counts the budgets from the
+top's ``tclk`` registers (3.845 ns in the flat reading against 4.030 ns in
+sign-off's); and ``scan_in`` and ``ev_valid``, 0.041 to 0.067 ns. Their
+causes are in the specification, section Flat and hierarchical timing.
+
+This is not a whole ``make signoff``: the slice's sign-off and the slice's
+stricter antenna reading were not run in it, and the clone began with the
+earlier run's build folder.
+
+Causes of the flat-timing differences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Probes on the databases of release-1.1-fourth, each a script of its own:
+
+- A flat session at the slow corner (the top's sign-off SDC, both netlists and
+  the sign-off parasitics) read the mean ``tclk`` arrival of the top's nine
+  registers at 4.085 ns and of each slice's 577 at 3.79 to 3.93 ns (3.852 ns
+  over all), and the slices' hclk registers at 3.86 to 3.93 ns against the
+  top's 3.846 ns. With the slice pins at 2.839 ns (hclk) and 2.883 ns (tclk)
+  in the project's clock report, the slices' registers stand 1.06 and 0.97 ns
+  behind their pins in place, where the slice's views put them 1.177 and
+  1.144 ns behind.
+- The slice alone, timed as ``report_corner.tcl`` times it (its own SDC, the
+  views' parasitics, slow corner), gives the clock port ``hclk`` a delay of
+  0.098 ns from the SDC's driving cell into the port net before the tree's
+  first buffer. The views' insertion counts it, and the top's tree delay
+  replaces it in place.
+- The shift-mode paths from ``rst_n`` are bounded by
+  ``set_max_delay -ignore_clock_latency`` at 40 ns. Flat, the bound ignores
+  the capturing register's clock latency; through the model, the slice's own
+  insertion stays in the recovery arc, and the differences (1.062 ns on
+  ``hrst_n``, 0.890 ns on ``trst_n``) match the capturing registers'
+  insertion in the slice.
+- Two trials of the reset pins in shift as clocked inputs (input delays of
+  half the tester period on their own clocks, no bound), each in a scratch
+  copy of the constraints with ``signoff run --only
+  sdc,constrained,exceptions,slack``. The first, on release-1.1-fourth's
+  databases and with no hold waiver, failed ``slack`` on removal into the
+  ``tclk`` reset synchronizer::
+
+      FAIL  slack        39 of 42 items passed, 67 s
+          fail removal/shift/slow_1p08V_125C: -0.091416 ns (at least 0), rst_n to u_clock_reset.u_tclk_early.sync_first$_DFF_PN0_/RESET_B; 2 of 3796 endpoints miss, by 0.1813 ns in all
+          fail removal/shift/typ_1p20V_25C: -0.092861 ns (at least 0), rst_n to u_clock_reset.u_tclk_early.sync_first$_DFF_PN0_/RESET_B; 2 of 3796 endpoints miss, by 0.1843 ns in all
+          fail removal/shift/fast_1p32V_m40C: -0.1035 ns (at least 0), rst_n to u_clock_reset.u_tclk_early.sync_first$_DFF_PN0_/RESET_B; 2 of 3796 endpoints miss, by 0.2056 ns in all
+
+  The second, on release-1.1-fifth's databases, waived the removal check into
+  that synchronizer's two flops (whose output test mode bypasses) and passed
+  ``slack`` (42 items, hold +0.013 ns), but both failed ``sdc``::
+
+      FAIL  sdc          22 of 23 items passed, 264 s
+          fail input_delay/shift: link_rst_n, ring_rst_n, rst_n: no [[timing.port]] gives input_ns (the SDC has [0, 20] ns against the mean clock arrival at slow_1p08V_125C)
+
+  The specification gives the reset pins no port budget, so the bound with
+  ``-ignore_clock_latency`` stays and the constraint was not changed.

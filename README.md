@@ -41,49 +41,46 @@ bench, coverage, mutants, gate-level simulation, power and IR. The hand-off
 views are built by make (below), the hold-fix summary is in `doc/hold_fix.rst`
 and the integration notes in `doc/integration.rst`.
 
-**Open since release 1.0.** The flow now builds the top on the third outline
-with a band of two row heights above the slices, a channel west of slice 0
-and the TDC port buffers' row 0.84 um above the slices (commit 68c421c,
-`runs/top_west_channel.rst`). The row holds the 672 TDC port buffers that
-sign-off wants at every port that switches; nothing stands on the core's
-north edge, where the power grid reaches no rail. The gap keeps the row's
-Metal1 rail clear of the slices' Metal1 obstruction (release-1.1-third read
-four shorts there), and the west channel's TopMetal1 pair feeds slice 0's
-buffers from beside them (release-1.1-third read 1.21% of VDD drop against 1%
-at the die's west end). The die is 3,172.80 x 1,251.18 um (2.54:1,
-3,969,744 um2) and the top's utilization at placement 51.3% (run
-top-west-channel). The clock tree step moves a leaf whose sinks reach more
-than 400 um to their middle (release-1.1-third read 266 ps of clock slew on
-one bank-map word), and the slices' registers are aimed 0.03 ns after the
-top's, so that hold repair puts no delay cells on the dither outputs into the
-buffer row. The whole run from a clean checkout of that commit,
-release-1.1-fourth (`runs/release_1_1.rst`), routed with no violation and no
-antenna over the limit after two antenna rounds; sign-off's routing, ir and
-clocks checks, run alone on its databases, pass (no short; VDD drop 0.454%
-against 1%; clock slew 135.7 ps at most against 150 ps), so their pending
-rows are removed. The project's clock report, run on the
-same parasitics, fails at the slow corner: the top's hclk registers spread
-over 0.781 ns against 0.6 ns, set by two scan lock-up latches on clock
-buffers of their own (0.573 ns without them); it stands in `signoff/pending`.
-In that run's `make signoff` the slice passed and the top failed
-on `record` alone, since `runs/signoff.csv` held release-1.1-third's figures;
-`signoff run --record` on the same databases then gave
+**Open since release 1.0.** The flow builds the top on the third outline: a
+band of two row heights above the slices holds the 672 TDC port buffers in a
+row 0.84 um above them, and a channel west of slice 0 carries one more
+TopMetal1 pair (commit 68c421c, `runs/top_west_channel.rst`). The die is
+3,172.80 x 1,251.18 um (2.54:1, 3,969,744 um2) and the top's utilization at
+placement 51.3%. Commit 94ddd8d gives the top's hclk scan lock-up latches
+taps of their own beside the nearest register leaf and splits clock leaves
+whose sinks span over 500 um, which set the top's hclk spread at 0.781 ns in
+release-1.1-fourth.
+
+The latest run, release-1.1-fifth (`runs/release_1_1.rst`), is a fresh clone
+of commit 94ddd8d with release-1.1-fourth's build folder copied in, so that
+the top was rebuilt from its tree stage and the slice is release-1.1-fourth's
+(built in that run's whole `make signoff` from a clean checkout of commit
+68c421c, which it does not change). It is not a whole `make signoff`: the
+sign-off command and the project's checks were run by hand on its
+databases.
 
 | level | `signoff run` | verdict |
 |---|---|---|
-| `tcspc_slice` | whole run in `make signoff` | SIGNOFF PASS, 30 passed |
-| `tcspc_top` | whole run in `make signoff` | SIGNOFF FAIL on `record` alone, 30 passed |
-| `tcspc_top` | `--record` on the same databases | SIGNOFF PASS, 30 passed, record written |
+| `tcspc_slice` | whole run in release-1.1-fourth's `make signoff` | SIGNOFF PASS, 30 passed |
+| `tcspc_top` | `--record`, release-1.1-fifth | SIGNOFF PASS, 30 passed, record written |
+| `tcspc_top` | `--release`, release-1.1-fifth | SIGNOFF PASS, 31 passed (record compared) |
 
-with setup +0.201 ns and hold +0.047 ns at the top over both modes and every
-corner (`runs/release_1_1.rst`). Two of the project's checks in that run fail:
-the top's clock report (above) and flat timing, which itself meets setup
-(+0.161 ns) and hold (+0.047 ns) but differs from the hierarchical reading by
-more than 0.040 ns on 42 of 168 slice port groups: up to 1.062 ns on the
-slices' resets in shift, and 0.17 ns on the TDC ports at the slow corner,
-where the flat reading counts the TDC budgets from a slice register's mean
-tclk arrival and the hierarchical one from the top's own tclk registers and
-latches. No `--release` run was made on these databases.
+The top's figures in release-1.1-fifth: setup +0.196 ns and hold +0.058 ns
+over both modes and every corner, clock slew 84.8 ps at the typical corner,
+VDD drop 0.454%, 456,064 um2 of cells, 79.57 mW. Of the project's checks on
+its databases the floorplan check, the clock reports (top hclk spread
+0.487 ns at the slow corner against 0.6 ns), the hold-buffer counts (top
+0.17%), the stricter antenna reading, the scan flushes and the reset X-check
+pass. Flat timing fails: it meets setup (+0.151 ns) and hold (+0.055 ns), but
+44 of 168 slice port groups differ from the hierarchical reading by more than
+0.040 ns. On the slices' resets in shift (1.068 ns) the reset bound ignores
+clock latency while the slice model's recovery arcs hold the slice's own
+insertion, and the specification gives the resets no port budget to time them
+otherwise. On the TDC ports (0.16 to 0.18 ns at the slow corner) the
+hierarchical reading counts the budgets from the top's own `tclk` registers,
+0.185 ns after the slices' registers. On `scan_in` and `ev_valid` (up to
+0.067 ns) the cause has not been found (specification, section Flat and
+hierarchical timing; `signoff/pending`).
 The list of release 1.0's misses below is
 release 1.0's. The earlier attempts on the third outline are in the same
 record. Release 1.0's figures below are of the second outline (commit
