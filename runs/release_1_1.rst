@@ -299,6 +299,11 @@ databases with an output folder of its own and compared the record::
 
     SIGNOFF PASS tcspc_top: 31 passed; not applicable: frozen, rebuilt, faults
 
+``signoff run signoff/tcspc_slice.toml --release`` on the slice's databases
+in the same clone (those of release-1.1-fourth) passed as well::
+
+    SIGNOFF PASS tcspc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The project's checks, each run by hand on these databases and the sign-off
 parasitics:
 

@@ -62,6 +62,7 @@ databases.
 | level | `signoff run` | verdict |
 |---|---|---|
 | `tcspc_slice` | whole run in release-1.1-fourth's `make signoff` | SIGNOFF PASS, 30 passed |
+| `tcspc_slice` | `--release`, on the same slice in release-1.1-fifth | SIGNOFF PASS, 30 passed (record compared) |
 | `tcspc_top` | `--record`, release-1.1-fifth | SIGNOFF PASS, 30 passed, record written |
 | `tcspc_top` | `--release`, release-1.1-fifth | SIGNOFF PASS, 31 passed (record compared) |
 
