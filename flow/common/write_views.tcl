@@ -202,6 +202,50 @@ close $output
 file delete $model.scalar
 utl::info FLW 990 "timing model of the $corner corner in $mode mode in $views"
 
+# clock insertion behind the clock pins, as the timing model counts it
+# Mean clock insertion of the block's registers at this corner, for the tree of the level
+# above: each register's rising arrival midway between early and late, the SRAM clock pins
+# left out, as the project's clock report counts it. It is read in this session, from a
+# 0.1 ns edge at the clock pin and without the port's driving cell, so that it is the
+# insertion that the model's own arcs hold. Read in a session with the block's constraints
+# whole, it counted the driving cell's delay into the pin's net (0.098 ns on hclk at the
+# slow corner) and stood 0.12 ns (hclk) and 0.17 ns (tclk) above the registers' arrival
+# behind the pins in the flat reading of run release-1.1-fifth. It is read after the model
+# is written: read before write_timing_model, it changed the model (every input pin 0.01 pF
+# more, and its arcs by up to 0.3 ps).
+if {$mode eq "func" && [info exists ::env(VIEW_INSERTION)] && $::env(VIEW_INSERTION)} {
+    set path $views/$::env(DESIGN_NAME)_clock_$corner.txt
+    set insertion [open $path.partial w]
+    puts $insertion "# $::env(DESIGN_NAME) clock insertion at the $corner corner on extracted parasitics, from a 0.1 ns\
+        edge at the clock pin without a driving cell, written by write_views.tcl"
+    puts $insertion "# clock registers count min_ns mean_ns max_ns"
+    foreach clock [lmap found [all_clocks] {get_name $found}] {
+        set mids {}
+        foreach pin [all_registers -clock_pins] {
+            if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+                continue
+            }
+            if {[lmap found [get_property $pin clocks] {get_full_name $found}] ne $clock} {
+                continue
+            }
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {![string is double -strict $early] || ![string is double -strict $late]} {
+                utl::error FLW 1036 "no $clock arrival at [get_full_name $pin]"
+            }
+            lappend mids [expr {($early + $late) / 2}]
+        }
+        if {![llength $mids]} {
+            utl::error FLW 1037 "no register on $clock"
+        }
+        puts $insertion [format "insertion %s registers %d %.4f %.4f %.4f" $clock [llength $mids] \
+            [tcl::mathfunc::min {*}$mids] [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}] [tcl::mathfunc::max {*}$mids]]
+    }
+    close $insertion
+    file rename -force $path.partial $path
+    utl::info FLW 1038 "clock insertion of the $corner corner in $path"
+}
+
 # abstract and netlist, once
 set abstract $views/$::env(DESIGN_NAME).lef
 if {$corner eq "typ" && $mode eq "func"} {

@@ -33,35 +33,9 @@ foreach pair {{hclk hclk} {tclk tclk} {hclk tclk} {tclk hclk}} {
 puts $report [format "worst setup %+.3f  worst hold %+.3f  setup tns %.3f  hold tns %.3f" \
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
 close $report
-# Mean clock insertion of the slice's registers at this corner, for the top's tree: each
-# register's rising arrival midway between early and late, the SRAM clock pins left out,
-# as the project's clock report counts it.
-set insertion [open $::env(VIEW_DIR)/tcspc_slice_clock_$corner.txt w]
-puts $insertion "# tcspc_slice clock insertion at the $corner corner on extracted parasitics, written by report_corner.tcl"
-puts $insertion "# clock registers count min_ns mean_ns max_ns"
-foreach clock {hclk tclk} {
-    set mids {}
-    foreach pin [all_registers -clock_pins] {
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-            continue
-        }
-        if {[lmap found [get_property $pin clocks] {get_full_name $found}] ne $clock} {
-            continue
-        }
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late]} {
-            error "no $clock arrival at [get_full_name $pin]"
-        }
-        lappend mids [expr {($early + $late) / 2}]
-    }
-    if {![llength $mids]} {
-        error "no register on $clock"
-    }
-    puts $insertion [format "insertion %s registers %d %.4f %.4f %.4f" $clock [llength $mids] \
-        [tcl::mathfunc::min {*}$mids] [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}] [tcl::mathfunc::max {*}$mids]]
-}
-close $insertion
+# The registers' clock insertion for the top's tree is written by write_views.tcl, in the
+# timing model's own session: this session's constraints drive the clock pins through a
+# buffer, whose delay would count into it.
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $::env(REPORTS_DIR)/7_corner_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -digits 3 >> $::env(REPORTS_DIR)/7_corner_$corner.rpt
 utl::info FLW 992 "slack of the $corner corner in 7_corner_$corner.rpt"

@@ -451,8 +451,11 @@ utl::info FLW 982 "[dict size $gate_pins] clock gates, $gate_delays delay buffer
 # would put them between -0.05 and +0.05 ns, at the window's early edge; a lead of 0.05 ns
 # puts them between 0.00 and +0.10 ns. The TDC ports' hold narrows the lead from the other
 # side, and the lead is now -0.03 ns (config.mk).
+# Each clock has a lead of its own (CLOCK_SLICE_LEAD_HCLK, CLOCK_SLICE_LEAD_TCLK), since the
+# slice's insertion is now read as its timing model holds it, without the driving cell of
+# the slice's constraints; config.mk gives the reasons.
 set tolerance 0.05
-set lead $::env(CLOCK_SLICE_LEAD)
+set lead [dict create hclk $::env(CLOCK_SLICE_LEAD_HCLK) tclk $::env(CLOCK_SLICE_LEAD_TCLK)]
 set slice_clock_pins [dict create]
 set insertion [dict create]
 set target 0
@@ -461,7 +464,7 @@ foreach clock {hclk tclk} {
     dict set insertion $clock [slice_insertion $corner $clock]
     set registers [clock_mean $register_pins $clock $corner]
     set pins [clock_mean [dict get $slice_clock_pins $clock] $clock $corner]
-    set target [expr {max($target, $registers - [dict get $insertion $clock] - $lead, $pins)}]
+    set target [expr {max($target, $registers - [dict get $insertion $clock] - [dict get $lead $clock], $pins)}]
     utl::info FLW 978 [format "%s before balancing: registers %.3f ns, slice pins %.3f ns, slice registers %.3f ns" \
         $clock $registers $pins [expr {$pins + [dict get $insertion $clock]}]]
 }
@@ -477,7 +480,7 @@ foreach clock {hclk tclk} {
             if {$side eq "slices"} {
                 set behind [expr {$reference - $pins}]
             } else {
-                set behind [expr {$pins + [dict get $insertion $clock] + $lead - [clock_mean $register_pins $clock $corner]}]
+                set behind [expr {$pins + [dict get $insertion $clock] + [dict get $lead $clock] - [clock_mean $register_pins $clock $corner]}]
             }
             if {$last ne ""} {
                 set step_ns [expr {($last - $behind) / $count}]

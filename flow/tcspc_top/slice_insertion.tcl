@@ -1,5 +1,6 @@
 # Mean clock insertion of the slice's registers behind its clock pin at a corner, from the
-# slice's views (tcspc_slice_clock_CORNER.txt, written on the views' extracted parasitics).
+# slice's views (tcspc_slice_clock_CORNER.txt, written on the views' extracted parasitics
+# in the session of the corner's timing model, as its arcs hold it).
 # The midpoint of the clock tree path arcs of the slice's timing view, used before, read
 # 1.05 ns at the slow corner on hclk where the registers average 1.18 ns, since the early
 # registers of the tree lie further from the mean than the late ones.
