@@ -142,20 +142,7 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # spread is least with the slices between 0.05 ns ahead and 0.19 ns after on extraction,
 # which reads them up to 0.17 ns later than this estimate (post_cts.tcl). A lead of 0.05 ns
 # served until the tree of the west channel's outline came out faster.
-# Those leads were found with a slice insertion that counted the driving cell of the
-# slice's constraints into the clock pin's net: 1.177 ns (hclk) and 1.144 ns (tclk) at the
-# slow corner, where the slice's timing model holds 1.083 and 0.988 ns (write_views.tcl,
-# on release-1.1-fifth's slice). The top's tclk registers, which the TDC port budgets
-# count from, then stood 0.185 ns after the slices' registers in the flat reading, and the
-# TDC ports' flat and hierarchical slacks differed by 0.16 ns. The insertion is now read
-# as the model holds it, and each clock has its own lead:
-# - hclk: 0.064 ns, which keeps the aim of the -0.03 ns lead with the old insertion
-#   (1.177 - 0.03 = 1.083 + 0.064), since hclk's flat and hierarchical slacks agreed;
-# - tclk: -0.03 ns as before, which moves the slices' tclk registers 0.156 ns later
-#   against the top's at the slow corner, to where the TDC groups of release-1.1-fifth
-#   would agree within 0.01 ns at each corner.
-export CLOCK_SLICE_LEAD_HCLK = 0.064
-export CLOCK_SLICE_LEAD_TCLK = -0.03
+export CLOCK_SLICE_LEAD = -0.03
 # Hold at the fast corner lost up to 33 ps from the flow's last report to sign-off on the
 # first outline (tclk_toggle to toggle_sample), so the flow keeps 0.08 ns in hand.
 export HOLD_SLACK_MARGIN = 0.08

@@ -440,7 +440,7 @@ utl::info FLW 982 "[dict size $gate_pins] clock gates, $gate_delays delay buffer
 # registers need, and each clock's registers are then delayed to the slices' registers,
 # which stand the slice view's mean register insertion behind the pins.
 #
-# The slices' registers are aimed CLOCK_SLICE_LEAD ns ahead of the top's registers on this
+# The slices' registers are aimed the lead ahead of the top's registers on this
 # estimate. On hclk at the slow corner of run release-1.0 (sign-off extraction), the
 # domain's spread is least with the slices' registers 0.07 ns after the top's on their
 # means, since the top's registers reach 0.29 ns past their mean and 0.23 ns before it and
@@ -450,12 +450,23 @@ utl::info FLW 982 "[dict size $gate_pins] clock gates, $gate_delays delay buffer
 # lead of 0.10 ns read them 0.05 ns further ahead at global route than here, so extraction
 # would put them between -0.05 and +0.05 ns, at the window's early edge; a lead of 0.05 ns
 # puts them between 0.00 and +0.10 ns. The TDC ports' hold narrows the lead from the other
-# side, and the lead is now -0.03 ns (config.mk).
-# Each clock has a lead of its own (CLOCK_SLICE_LEAD_HCLK, CLOCK_SLICE_LEAD_TCLK), since the
-# slice's insertion is now read as its timing model holds it, without the driving cell of
-# the slice's constraints; config.mk gives the reasons.
+# side, and the lead was -0.03 ns (config.mk's reasons).
+# The single lead of -0.03 ns (CLOCK_SLICE_LEAD in config.mk, which is no longer read, and
+# stays there with its reasons only because config.mk is an input of every stage of the top,
+# so that an edit there would rebuild the top from synthesis) and those before it were found with a slice insertion that counted the driving cell of the
+# slice's constraints into the clock pin's net: 1.177 ns (hclk) and 1.144 ns (tclk) at the
+# slow corner, where the slice's timing model holds 1.083 and 0.988 ns (write_views.tcl,
+# on release-1.1-fifth's slice). The top's tclk registers, which the TDC port budgets
+# count from, then stood 0.185 ns after the slices' registers in the flat reading, and the
+# TDC ports' flat and hierarchical slacks differed by 0.16 ns. The insertion is now read
+# as the model holds it, and each clock has its own lead:
+# - hclk: 0.064 ns, which keeps the aim of the -0.03 ns lead with the old insertion
+#   (1.177 - 0.03 = 1.083 + 0.064), since hclk's flat and hierarchical slacks agreed;
+# - tclk: -0.03 ns as before, which moves the slices' tclk registers 0.156 ns later
+#   against the top's at the slow corner, to where the TDC groups of release-1.1-fifth
+#   would agree within 0.01 ns at each corner.
 set tolerance 0.05
-set lead [dict create hclk $::env(CLOCK_SLICE_LEAD_HCLK) tclk $::env(CLOCK_SLICE_LEAD_TCLK)]
+set lead [dict create hclk 0.064 tclk -0.03]
 set slice_clock_pins [dict create]
 set insertion [dict create]
 set target 0
