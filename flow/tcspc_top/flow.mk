@@ -19,6 +19,11 @@ TOP_VIEWS = $(SLICE_VIEW_DIR)/tcspc_slice.lef $(SLICE_VIEW_DIR)/tcspc_slice_slow
 # The slice registers' mean clock insertion at each corner, which the top's tree is balanced to
 TOP_SLICE_CLOCKS = $(SLICE_VIEW_DIR)/tcspc_slice_clock_slow.txt $(SLICE_VIEW_DIR)/tcspc_slice_clock_fast.txt
 
+# The slice's views are made first when the top is built on them, so that 'make top-cts'
+# alone does not aim the tree with an insertion file older than the slice views' scripts.
+# A top built on other views (the placed views of CI) names them itself.
+TOP_SLICE_VIEWS_MADE = $(if $(filter $(abspath $(SLICE_VIEW_DIR)),$(abspath $(SLICE_VIEWS))),$(SLICE_VIEWS)/tcspc_slice.lef)
+
 # inputs of each stage besides the previous stage's result
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_ROOT)/designs/tcspc_top.json $(TOP_ROOT)/designs/tcspc_slice.json $(TOP_FLOW)/config.mk \
 	$(TOP_ROOT)/constraints/tcspc_top.sdc $(TOP_ROOT)/constraints/tcspc_top_shift.sdc $(TOP_VIEWS)
@@ -66,19 +71,19 @@ top-always:
 # A stamp is rewritten only when the content of its inputs changed, so a stage runs again
 # after an edit and not after a fresh checkout. Its recipe runs every time, and make then
 # reads its date again.
-$(TOP_STAMPS)/synth: top-always
+$(TOP_STAMPS)/synth: $(TOP_SLICE_VIEWS_MADE) top-always
 	$(TOP_STAMP) $@ $(TOP_SYNTH_INPUTS)
 
-$(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb top-always
+$(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb $(TOP_SLICE_VIEWS_MADE) top-always
 	$(TOP_STAMP) $@ $(TOP_FLOORPLAN_INPUTS) $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
-$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb top-always
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SLICE_VIEWS_MADE) top-always
 	$(TOP_STAMP) $@ $(TOP_PLACE_INPUTS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc
 
-$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb top-always
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb $(TOP_SLICE_VIEWS_MADE) top-always
 	$(TOP_STAMP) $@ $(TOP_CTS_INPUTS) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
 
-$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb top-always
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_SLICE_VIEWS_MADE) top-always
 	$(TOP_STAMP) $@ $(TOP_GRT_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
 
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb top-always
