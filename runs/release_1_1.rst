@@ -383,3 +383,45 @@ Probes on the databases of release-1.1-fourth, each a script of its own:
 
   The specification gives the reset pins no port budget, so the bound with
   ``-ignore_clock_latency`` stays and the constraint was not changed.
+
+release-1.1-whole
+-----------------
+
+The whole ``make signoff`` from a clean clone of commit f11bc64 (the commit
+of release-1.1-fifth's records, whose build inputs are those of 94ddd8d),
+with an empty build folder, every flow stage at 8 threads and
+``SIGNOFF_CORES=6``, from 15:01 to 18:57 on 2026-12-23 (3 h 56 min). It ran
+beside release-1.1-sixth, which shared the machine from 15:31 on.
+
+Flow: the slice from synthesis to its views in 23 minutes (views at 15:24);
+the top's synthesis at 15:25, placement 15:32, tree 15:41, global route
+15:47, detailed route with its antenna round 16:35, final 16:40, views
+17:08. The slice's timing models and the top's placed and globally routed
+databases are identical byte for byte with those of release-1.1-fifth (the
+slice's GDS differs in its time stamp), and so are every sign-off figure and
+the flat-timing table below: the flow repeats exactly at 8 threads.
+
+``scripts/signoff_all.sh``, the last step of ``make signoff``:
+
+==========================  ========  =======  =============================================
+step                        verdict   time     reading
+==========================  ========  =======  =============================================
+signoff-slice               PASS      1,370 s  SIGNOFF PASS tcspc_slice: 30 passed
+signoff-top                 PASS      1,914 s  SIGNOFF PASS tcspc_top: 31 passed (record
+                                               compared); setup +0.196 ns, hold +0.058 ns
+floorplan-slice, -top       PASS      2 s
+clocks-slice, -top          PASS      136 s    3 corners at each level
+hold-buffers-slice, -top    PASS      156 s    slice 4.91%, top 0.17%
+strict-antenna-slice        PASS      392 s    no marker
+strict-antenna-top          PASS      1,658 s  no marker
+hold-fix-summary, tables    PASS      3 s
+flat-timing                 FAIL      471 s    44 of 168 groups over 0.040 ns; flat setup
+                                               +0.151 ns, hold +0.055 ns
+scan-slice, scan-top        PASS      401 s    2 of 2 and 8 of 8 chains
+reset-xcheck                PASS      36 s     3 of 3
+==========================  ========  =======  =============================================
+
+15 steps passed and one failed (flat timing, ``signoff/pending`` row
+``flat_timing``); ``make signoff`` therefore ended with status 2. Both levels
+are signed off from one clean checkout, die-area goals included; the
+project's flat-timing check is the one miss.
