@@ -145,22 +145,21 @@ readings, not of a path, and the check reports them until they are removed.
 - A port budget counts from the mean clock arrival at the registers. The top's
   sign-off counts its own registers only, and flat timing counts the slices'
   too. On ``tclk``, whose registers are nearly all in the slices, the two means
-  differ, which moves every ``tdc_*`` path and the ``tclk`` scan inputs. In
-  run release-1.1-fourth the top's nine ``tclk`` registers average 4.085 ns at
-  the slow corner and the slices' 2,308 average 3.852 ns in the flat reading,
-  and the ``tdc_*`` paths of every slice differ by 0.15 to 0.17 ns (0.04 ns at
-  the fast corner). Part of the gap is the aim of the tree step: it places the
-  slices' registers at the pin's arrival plus the insertion in the slice's
-  views, and ``report_corner.tcl`` times that insertion with the slice SDC's
-  driving cell on the clock ports, whose delay into the pin's net (0.098 ns on
-  ``hclk`` at the slow corner) the top's own tree delay replaces in place. The
-  views read 1.177 ns (``hclk``) and 1.144 ns (``tclk``) behind the pins where
-  the slices' registers in place read 1.06 and 0.97 ns. Bringing the top's
-  ``tclk`` registers to the slices' mean moves the ``tdc_*`` inputs' hold at
-  the fast corner from 0.09 ns to about 0.05 ns in the top's reading (the flat
-  reading's figure now), under the flow's hold margin of 0.08 ns, and hold
-  repair would then put delay cells into the buffer row, which has no room for
-  them. Not yet changed.
+  differ unless the top's nine ``tclk`` registers arrive with the slices'. The
+  tree step aims the slices' registers at the pin's arrival plus the slice's
+  mean register insertion. That insertion was read, up to run
+  release-1.1-fifth, with the slice constraints' driving cell on the clock
+  pins, whose delay into the pin's net (0.098 ns on ``hclk`` at the slow
+  corner) the top's own tree replaces in place: 1.177 ns (``hclk``) and
+  1.144 ns (``tclk``) where the slice's timing model holds 1.083 and 0.988 ns.
+  The top's ``tclk`` registers then stood 0.185 ns after the slices' in the
+  flat reading, and every ``tdc_*`` group differed by 0.156 to 0.179 ns at the
+  slow corner. The views stage now reads the insertion in the timing model's
+  own session, and the tree step has a lead per clock (``hclk`` 0.064 ns, which
+  keeps its aim, and ``tclk`` -0.03 ns). In run release-1.1-sixth every
+  ``tdc_*`` group agrees within 0.033 ns at every corner, and the hold of the
+  ``tdc_valid`` inputs at the fast corner reads +0.047 ns in the top's reading
+  and +0.079 ns flat (+0.133 and +0.086 ns before).
 - In shift mode the reset pins are bounded by one tester period with
   ``set_max_delay -ignore_clock_latency``. Flat, the bound leaves out the
   capturing register's whole clock latency. The model's recovery arcs at
@@ -180,8 +179,17 @@ readings, not of a path, and the check reports them until they are removed.
   command's constraint and slack groups only, are recorded with run
   release-1.1-fifth; the bound stays, and these eight groups stay over the
   margin.
-- Hold on ``scan_in[0]`` of ``u_slice0`` reads 0.07 to 0.10 ns worse in the
-  top's reading at every corner. The cause has not been found.
+- ``ev_valid`` is a slice output. Its hold on ``u_slice2`` (0.053 ns better in
+  the top's reading, run release-1.1-sixth) is the first item above. Its setup
+  on ``u_slice3`` in shift at the slow corner (0.057 ns better flat) has no
+  cause found.
+- ``scan_in`` (0.040 to 0.043 ns on three slices in run release-1.1-sixth,
+  0.044 to 0.067 ns before): the group holds the inputs of both clocks' chains,
+  and in release-1.1-fifth the flat reading's worst hold was the ``tclk``
+  chain's input, moved by the ``tclk`` aim above. What is left, 0.03 to
+  0.04 ns of setup and hold on the ``hclk`` chain's input and on most ``hclk``
+  groups, the capturing register later in the top's reading than flat at
+  every corner alike, has no cause found.
 
 Data flow and latency
 ---------------------

@@ -425,3 +425,83 @@ reset-xcheck                PASS      36 s     3 of 3
 ``flat_timing``); ``make signoff`` therefore ended with status 2. Both levels
 are signed off from one clean checkout, die-area goals included; the
 project's flat-timing check is the one miss.
+
+release-1.1-sixth
+-----------------
+
+Commits 325d05d, b6bf04c and 1edf783 change how the top's tree is aimed at
+the slices, and nothing else that the build reads:
+
+- The slices' clock insertion that the tree step aims with
+  (``tcspc_slice_clock_CORNER.txt``) is read by ``write_views.tcl`` in the
+  session of each corner's timing model: no driving cell on the clock pins, a
+  0.1 ns edge, read after the model is written. ``report_corner.tcl`` read it
+  with the slice constraints whole, whose driving cell put its own delay into
+  the pin's net. At the slow corner the insertion falls from 1.177 to
+  1.083 ns (``hclk``) and from 1.144 to 0.988 ns (``tclk``), at the fast one
+  from 0.487 to 0.478 and from 0.473 to 0.447 ns. Read before
+  ``write_timing_model`` in a first version, the reading changed the model
+  (every input pin 0.01 pF more); read after it, the slice's models, abstract
+  and netlist are identical byte for byte with release-1.1-fifth's.
+- The lead is set per clock in ``post_cts.tcl``: ``hclk`` 0.064 ns, which
+  keeps the aim that the -0.03 ns lead gave with the old insertion, and
+  ``tclk`` -0.03 ns as before. ``config.mk`` is left unchanged, since it is an
+  input of every stage of the top.
+- ``make top-views`` makes the slice's views first. Started alone on the
+  first attempt, it ran the tree stage with the old insertion file; that
+  attempt was stopped within a minute.
+
+The run: a fresh clone of commit b6bf04c with release-1.1-fifth's build
+folder copied in, from 15:31 on 2026-12-23, each stage at 8 threads beside
+release-1.1-whole. The slice's views stage ran again (new insertion files,
+models unchanged), and the top began at its tree stage.
+
+- Tree stage: on its placement estimate at the slow corner the slices'
+  registers stand where they stood (``hclk`` pins 2.766 ns, as before), and
+  the top's ``tclk`` registers take 16 delay buffers in place of 18 and
+  arrive at 3.713 ns against 3.902 ns, 0.063 ns ahead of the slices'
+  registers. 44 hold cells after the tree (40 before).
+- Global route: no overflow on any layer; setup +0.033 ns, hold +0.080 ns on
+  the flow's estimate; 64 hold cells (0.23% of the cell area), 11 of them on
+  slice inputs.
+- Detailed route 4,563 s to 0 violations (two runs shared the machine); the
+  antenna session needed two rounds (19 nets, then 1) and left none.
+- The flow's final report: worst setup +0.30 ns, TNS 0.
+
+The layout (``tcspc_top_release_1_1_sixth.png``) and the global-route
+congestion (``tcspc_top_release_1_1_sixth_congestion.png``) are drawn by
+``make top-picture`` on its databases.
+
+``signoff run signoff/tcspc_top.toml --record`` on these databases, with the
+slice's sign-off run of release-1.1-fifth in place::
+
+    SIGNOFF PASS tcspc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup +0.201 ns and hold +0.047 ns over both modes and every
+corner, 456,271 um2 of cells, die 3,969,744 um2, 79.54 mW, VDD drop 0.458%,
+clock slew 82.2 ps at most, port skew 0.068 ns. The worst hold is now a
+``tdc_valid`` input at the fast corner (+0.058 ns in release-1.1-fifth): the
+top's reading of the TDC inputs lost the 0.03 to 0.05 ns by which it was more
+optimistic than the flat one.
+
+The project's checks, each run by hand on these databases:
+
+==================================  =======  ===========================================================
+step                                verdict  reading
+==================================  =======  ===========================================================
+``clock_report.sh tcspc_top``       PASS     3 corners; at slow hclk spread 0.468 ns over the registers
+                                             and 0.476 ns over the domain, tclk 0.205 / 0.358 ns, crossing
+                                             pairs 0.068 ns (0.277 ns in release-1.1-fifth)
+``hold_buffers.sh tcspc_top``       PASS     0.23%
+``flat_timing.sh``                  FAIL     14 of 168 groups over 0.040 ns (44 before); flat setup
+                                             +0.166 ns, hold +0.066 ns
+==================================  =======  ===========================================================
+
+Flat timing by group: every ``tdc_*`` group now agrees within 0.033 ns at
+every corner (0.156 to 0.179 ns before). Left over: ``hrst_n`` (1.058 ns)
+and ``trst_n`` (0.886 ns) in shift on every slice, ``ev_valid`` on two
+slices (0.053 and 0.057 ns) and ``scan_in`` on three (0.040 to 0.043 ns).
+The project clock report's slice figures come from the slice's own clock
+report, with the slice constraints' driving cell, so its ``match`` rows
+(slices 0.16 ns after the top at slow) keep the bias that the tree step no
+longer has.

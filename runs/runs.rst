@@ -40,6 +40,7 @@ top-west-channel        tcspc_top    grt    +0.032  0       +0.081    0         
 release-1.1-fourth      tcspc_top    final  +0.201  0       +0.047    0         0    455,932     release_1_1.rst
 release-1.1-fifth       tcspc_top    final  +0.196  0       +0.058    0         0    456,064     release_1_1.rst
 release-1.1-whole       both         final  +0.196  0       +0.058    0         0    456,064     release_1_1.rst
+release-1.1-sixth       tcspc_top    final  +0.201  0       +0.047    0         0    456,271     release_1_1.rst
 ======================  ===========  =====  ======  ======  ========  ========  ===  ==========  =========================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the

@@ -23,16 +23,16 @@ tcspc_top,bench_one_bank_events_per_cycle,1
 tcspc_top,bench_page_drain_cycles,2048
 tcspc_top,bench_traffic_end_ns,187835
 tcspc_top,bench_traffic_start_ns,21148
-tcspc_top,cell_area_um2,456064
+tcspc_top,cell_area_um2,456271
 tcspc_top,core_area_um2,3.92069e+06
 tcspc_top,die_area_um2,3.96974e+06
 tcspc_top,excepted_endpoints,8219
 tcspc_top,exceptions,42
-tcspc_top,hold_slack_ns,0.057503
+tcspc_top,hold_slack_ns,0.046785
 tcspc_top,max_delays_ns,120.833
 tcspc_top,period_ns,8.33333
-tcspc_top,power_mw,79.5741
-tcspc_top,setup_slack_ns,0.196257
+tcspc_top,power_mw,79.5362
+tcspc_top,setup_slack_ns,0.201268
 tcspc_top,synth_cells,21856
 tcspc_top,timed_endpoints,25949
-tcspc_top,wire_length_um,1.96245e+06
+tcspc_top,wire_length_um,1.9627e+06
