@@ -484,6 +484,11 @@ clock slew 82.2 ps at most, port skew 0.068 ns. The worst hold is now a
 top's reading of the TDC inputs lost the 0.03 to 0.05 ns by which it was more
 optimistic than the flat one.
 
+``signoff run signoff/tcspc_top.toml --release`` then ran on the same
+databases with an output folder of its own and compared the record::
+
+    SIGNOFF PASS tcspc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 The project's checks, each run by hand on these databases:
 
 ==================================  =======  ===========================================================
@@ -493,9 +498,23 @@ step                                verdict  reading
                                              and 0.476 ns over the domain, tclk 0.205 / 0.358 ns, crossing
                                              pairs 0.068 ns (0.277 ns in release-1.1-fifth)
 ``hold_buffers.sh tcspc_top``       PASS     0.23%
+``check_floorplan_top.py``          PASS     placement unchanged from release-1.1-whole
+``scan_flush_top.sh``               PASS     8 of 8 chains
+``strict_antenna.sh tcspc_top``     FAIL     10 markers, all on one input of the clock gate
+                                             ``u_slice_registers1.g_shift[0].u_gate.u_gate`` at
+                                             (781.54, 217) um: a sum over Metal1 to Metal3 of 200.4
+                                             against 200 (Metal3 alone 197.3), with no diode joined
+``hold_fix.py``, tables             written ``doc/hold_fix.rst``, ``doc/integration_tables.rst``
 ``flat_timing.sh``                  FAIL     14 of 168 groups over 0.040 ns (44 before); flat setup
                                              +0.166 ns, hold +0.066 ns
 ==================================  =======  ===========================================================
+
+The slice's checks and the reset X-check were not run again: the slice, its
+models and the RTL are those of release-1.1-whole, where they passed. The
+sign-off command's own antenna check passes on this layout; the stricter
+reading's one net over the limit came with the second antenna round of this
+route (release-1.1-whole had none) and is not repaired (``signoff/pending``
+row ``strict_antenna_top``).
 
 Flat timing by group: every ``tdc_*`` group now agrees within 0.033 ns at
 every corner (0.156 to 0.179 ns before). Left over: ``hrst_n`` (1.058 ns)

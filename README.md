@@ -47,43 +47,48 @@ row 0.84 um above them, and a channel west of slice 0 carries one more
 TopMetal1 pair (commit 68c421c, `runs/top_west_channel.rst`). The die is
 3,172.80 x 1,251.18 um (2.54:1, 3,969,744 um2) and the top's utilization at
 placement 51.3%. Commit 94ddd8d gives the top's hclk scan lock-up latches
-taps of their own beside the nearest register leaf and splits clock leaves
-whose sinks span over 500 um, which set the top's hclk spread at 0.781 ns in
-release-1.1-fourth.
+taps of their own and splits clock leaves whose sinks span over 500 um.
+Commits 325d05d and b6bf04c read the slices' clock insertion, which the top's
+tree is aimed with, as the slice's timing model holds it, and give the tree a
+lead per clock.
 
-The latest run, release-1.1-fifth (`runs/release_1_1.rst`), is a fresh clone
-of commit 94ddd8d with release-1.1-fourth's build folder copied in, so that
-the top was rebuilt from its tree stage and the slice is release-1.1-fourth's
-(built in that run's whole `make signoff` from a clean checkout of commit
-68c421c, which it does not change). It is not a whole `make signoff`: the
-sign-off command and the project's checks were run by hand on its
-databases.
+Two runs on 2026-12-23 (`runs/release_1_1.rst`):
+
+- release-1.1-whole: the whole `make signoff` from a clean clone of commit
+  f11bc64 (build inputs of 94ddd8d) with an empty build folder, 3 h 56 min.
+  Both levels SIGNOFF PASS; 15 of the 16 project steps pass, and flat timing
+  fails (44 of 168 groups). Its databases and figures repeat those of
+  release-1.1-fifth byte for byte.
+- release-1.1-sixth: commit b6bf04c on release-1.1-whole's build inputs, with
+  the top rebuilt from its tree stage (the slice and its models are
+  unchanged). The sign-off command and the project's top-level checks were
+  run by hand on its databases. It is not a whole `make signoff`.
 
 | level | `signoff run` | verdict |
 |---|---|---|
-| `tcspc_slice` | whole run in release-1.1-fourth's `make signoff` | SIGNOFF PASS, 30 passed |
-| `tcspc_slice` | `--release`, on the same slice in release-1.1-fifth | SIGNOFF PASS, 30 passed (record compared) |
-| `tcspc_top` | `--record`, release-1.1-fifth | SIGNOFF PASS, 30 passed, record written |
-| `tcspc_top` | `--release`, release-1.1-fifth | SIGNOFF PASS, 31 passed (record compared) |
+| `tcspc_slice` | whole run in release-1.1-whole's `make signoff` | SIGNOFF PASS, 30 passed |
+| `tcspc_top` | whole run in release-1.1-whole's `make signoff` | SIGNOFF PASS, 31 passed (record compared) |
+| `tcspc_top` | `--record`, release-1.1-sixth | SIGNOFF PASS, 30 passed, record written |
+| `tcspc_top` | `--release`, release-1.1-sixth | SIGNOFF PASS, 31 passed (record compared) |
 
-The top's figures in release-1.1-fifth: setup +0.196 ns and hold +0.058 ns
-over both modes and every corner, clock slew 84.8 ps at the typical corner,
-VDD drop 0.454%, 456,064 um2 of cells, 79.57 mW. Of the project's checks on
-its databases the floorplan check, the clock reports (top hclk spread
-0.487 ns at the slow corner against 0.6 ns), the hold-buffer counts (top
-0.17%), the stricter antenna reading, the scan flushes and the reset X-check
-pass. Flat timing fails: it meets setup (+0.151 ns) and hold (+0.055 ns), but
-44 of 168 slice port groups differ from the hierarchical reading by more than
-0.040 ns. On the slices' resets in shift (1.068 ns) the reset bound ignores
-clock latency while the slice model's recovery arcs hold the slice's own
-insertion, and the specification gives the resets no port budget to time them
-otherwise. On the TDC ports (0.16 to 0.18 ns at the slow corner) the
-hierarchical reading counts the budgets from the top's own `tclk` registers,
-0.185 ns after the slices' registers. On `scan_in` and `ev_valid` (up to
-0.067 ns) the cause has not been found (specification, section Flat and
-hierarchical timing; `signoff/pending`).
-The list of release 1.0's misses below is
-release 1.0's. The earlier attempts on the third outline are in the same
+The top's figures in release-1.1-sixth: setup +0.201 ns and hold +0.047 ns
+over both modes and every corner, clock slew 82.2 ps, VDD drop 0.458%,
+456,271 um2 of cells, 79.54 mW. The project's checks on its databases:
+the clock report (top hclk spread 0.468 ns at the slow corner against 0.6 ns,
+crossing pairs 0.068 ns), the hold-buffer count (0.23%), the floorplan check
+and the scan flush pass. The stricter antenna reading fails on one net, a
+clock gate's input at a ratio of 200.4 against 200, which the sign-off
+command's own antenna check passes (`signoff/pending`). Flat timing fails:
+it meets setup (+0.166 ns) and hold (+0.066 ns), but 14 of 168 slice port groups differ from the hierarchical
+reading by more than 0.040 ns (44 in release-1.1-whole). Every TDC group now
+agrees within 0.033 ns. Left over: the slices' resets in shift (1.06 ns),
+where the reset bound ignores clock latency while the slice model's recovery
+arcs hold the slice's own insertion, and the specification gives the resets
+no port budget to time them otherwise; `ev_valid` (0.053 and 0.057 ns) and
+`scan_in` (0.040 to 0.043 ns) (specification, section Flat and hierarchical
+timing; `signoff/pending`).
+
+The list of release 1.0's misses below is release 1.0's. The earlier attempts on the third outline are in the same
 record. Release 1.0's figures below are of the second outline (commit
 da103a3), not of what the current flow builds.
 
