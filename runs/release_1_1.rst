@@ -398,7 +398,8 @@ the top's synthesis at 15:25, placement 15:32, tree 15:41, global route
 15:47, detailed route with its antenna round 16:35, final 16:40, views
 17:08. The slice's timing models and the top's placed and globally routed
 databases are identical byte for byte with those of release-1.1-fifth (the
-slice's GDS differs in its time stamp), and so are every sign-off figure and
+slice's GDS differs only in the time stamps of its cells: KLayout's layout
+compare reads the two identical), and so are every sign-off figure and
 the flat-timing table below: the flow repeats exactly at 8 threads.
 
 ``scripts/signoff_all.sh``, the last step of ``make signoff``:
