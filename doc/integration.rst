@@ -202,7 +202,8 @@ What was not checked
 
 Both levels pass the sign-off command in the whole ``make signoff`` of run
 release-1.1-eighth, and the views are built from the databases that it
-judged. One of the project's own checks fails there and stands in
+judged. Run release-1.1-tenth, the whole ``make signoff`` of commit a9f383c,
+built the same top databases byte for byte and passed alike. One of the project's own checks fails there and stands in
 ``signoff/pending``: flat and hierarchical timing agree within 0.040 ns on
 154 of 168 slice port groups. The eight reset groups in shift differ by the
 slice's clock insertion (about 1 ns), since the reset bound ignores clock
@@ -222,8 +223,10 @@ no marker at either level.
 
 The kit's extra DRC rules are left out of the sign-off runs at the top.
 ``make top-extra-drc`` runs them over the whole die with the sign-off command.
-On release-1.1-seventh's top they passed in 1 h 54 min at three cores. The
-slice's sign-off runs include them and pass.
+On release-1.1-seventh's top they passed in 1 h 54 min at three cores, and
+on eighth's top (tenth's, the same layout) in 40 min at four cores, with the
+slices taken as black boxes since their own sign-off, which runs the same
+rules, passed on that GDS. The slice's sign-off runs include them and pass.
 
 The top's abstract leaves the keep-out free. Its obstructions on every layer
 are cut back to an L shape around the keep-out, and the same L shape stands on

@@ -188,8 +188,12 @@ readings, not of a path, and the check reports them until they are removed.
   gives ``input_ns`` for ``rst_n``, ``link_rst_n`` and ``ring_rst_n``). Two
   trials of that constraint on the top's databases, with the sign-off
   command's constraint and slack groups only, are recorded with run
-  release-1.1-fifth; the bound stays, and these eight groups stay over the
-  margin.
+  release-1.1-fifth. A third trial on release-1.1-eighth's databases, with
+  flat timing in shift only (record of run release-1.1-tenth), brought the
+  reset groups within 0.040 ns but read a removal miss of -0.012 ns at the
+  fast corner on ``tclk``'s reset synchronizer, where ``rst_n`` is
+  asynchronous by design. The bound stays, and these eight groups stay over
+  the margin.
 - ``ev_valid`` is a slice output. Its hold on ``u_slice2`` (0.053 ns better in
   the top's reading, runs release-1.1-sixth to -eighth) is the first item
   above and the clock edge below. Its setup on ``u_slice3`` in shift at the

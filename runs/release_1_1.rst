@@ -688,3 +688,82 @@ tighter repair leaves a net, and in eighth it left none. That the stage
 repeats eighth's database was reasoned from its log, not run. The delivered edges stay out until the ``tclk`` aim is
 derived for them. No whole run has been made of the final commit's own
 sources.
+
+release-1.1-tenth
+-----------------
+
+The whole ``make signoff`` from a clean clone of commit a9f383c with an empty
+build folder, from 02:18 on 2026-12-24 to 04:45 (2 h 28 min), alone on the
+machine apart from the extra DRC run below. Its flow inputs are eighth's
+(70dda10) apart from the antenna stage, which since 19c9902 repeats the
+rounds at the kit's limits when the tighter repair leaves a net. Here it
+left none, as in eighth::
+
+    round 1: 19 nets over the limit, repair_antennas returned 30 after 7 s
+    round 2: 1 nets over the limit, repair_antennas returned 31 after 1026 s
+    [INFO FLW-1040] 11 diodes against cumulative limits 10% under the kit's, after 1210 s
+    antenna rounds: 2 at the kit's limits and one against tighter limits, nets over the limit at the end: 0
+
+The top's placed, clock-tree, routed and final databases and its final
+netlist are byte for byte eighth's (``3_place.odb``, ``4_cts.odb``,
+``5_2_route.odb``, ``5_route.odb``, ``6_final.odb``, ``6_final.v``, compared
+by checksum). The two ``6_final.gds`` files differ only in the date fields of
+their library and structure headers: hashed record by record with the
+dates of those 244 header records left out, the 5,803,153 records of each
+file give the same digest. ``5_1_grt.odb`` differs by
+checksum and was not looked into further. Of the top sign-off report's 116 figures only the RTL
+simulation time differs from eighth's.
+
+==========================  ========  =======  =============================================
+step                        verdict   time     reading
+==========================  ========  =======  =============================================
+signoff-slice               PASS      694 s    SIGNOFF PASS tcspc_slice: 30 passed (lock and
+                                               record compared)
+signoff-top                 PASS      880 s    SIGNOFF PASS tcspc_top: 31 passed (lock and
+                                               record compared)
+floorplan, clocks, hold     PASS      124 s    hold buffers: slice 4.91%, top 0.23%
+strict-antenna-slice        PASS      157 s    no marker
+strict-antenna-top          PASS      597 s    no marker
+hold-fix-summary, tables    PASS      0 s
+flat-timing                 FAIL      195 s    14 of 168 groups over 0.040 ns
+scan-slice, scan-top        PASS      148 s    2 of 2 and 8 of 8 chains
+reset-xcheck                PASS      21 s     3 of 3
+==========================  ========  =======  =============================================
+
+The top's figures are eighth's: setup +0.085 ns, hold +0.047 ns,
+456,331 um2, 79.54 mW, die 3,969,744 um2. Flat timing fails with eighth's
+14 groups (setup 0.085 ns, hold 0.067 ns flat). The layout picture and the
+congestion picture are eighth's, since the databases are the same.
+
+Extra DRC rules on this layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's DRC check with the kit's extra rules switched on
+(the variant configuration that ``make top-extra-drc`` writes, run by hand
+in a scratch checkout whose build folder linked to eighth's databases, at
+four cores, from 02:26 to 03:06) passed: 862 KLayout rules, no marker,
+2,409 s. Eighth's ``6_final.odb`` is tenth's, so the reading holds for both.
+Unlike the run on seventh's layout (6,853 s), the command found the slice's
+own sign-off report beside the GDS and took the slices as black boxes
+("black boxes, not checked inside: tcspc_slice"). The slice's own sign-off
+runs the same 862 rules over the slice and passed on that GDS. Density was
+not checked, as in every DRC run of the command.
+
+Trial: the resets in shift timed as clocked inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight of flat timing's 14 groups are the slices' reset pins in shift, which
+the top bounds with ``set_max_delay -ignore_clock_latency`` while the slice
+model's recovery arcs hold the slice's insertion. In a scratch checkout on
+eighth's databases, the shift constraints were changed to time ``rst_n``,
+``link_rst_n`` and ``ring_rst_n`` as ``hclk`` inputs (input delay 0, no
+bound, no hold waiver), and ``scripts/flat_timing.sh`` was run in shift at
+the slow and fast corners (4 sessions side by side, about 5 min). The reset
+groups then agreed within 0.036 to 0.040 ns, but the fast corner gained a
+removal miss of -0.012 ns from ``rst_n`` to the ``tclk`` reset synchronizer
+``u_clock_reset.u_tclk_early`` (the port's buffer alone, 0.108 ns, against
+the ``tclk`` tree's 1.632 ns). That flop is where ``rst_n`` is asynchronous
+by design, so the bound that the sign-off command prescribes for
+asynchronous inputs stays, as the specification already says after the
+trials of release-1.1-fifth. The constraint file was set back; nothing of
+the trial was committed to the flow.

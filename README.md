@@ -15,7 +15,8 @@ front ends and a bank of four 512x16 two-port SRAMs each) under the top
 The routed top: the four slices in a row along the north edge, the top's
 logic in the strip below them (colours by module, queues and allocators in
 the middle), and the keep-out for the process and temperature monitor in the
-south-east corner (run `release-1.1-eighth` in `runs/`).
+south-east corner (run `release-1.1-eighth` in `runs/`, whose databases run
+`release-1.1-tenth` built again byte for byte).
 
 ## Release 1.0
 
@@ -59,14 +60,17 @@ clock slews that the top delivers. Built whole in run release-1.1-ninth it
 moved the tree's aim and left 34 flat-timing groups over the margin, so it
 is reverted.
 
-The latest whole run is release-1.1-eighth (`runs/release_1_1.rst`): `make
-signoff` from a clean clone of commit 70dda10 with an empty build folder,
-from 21:52 on 2026-12-23, 2 h 35 min.
+The latest whole run is release-1.1-tenth (`runs/release_1_1.rst`): `make
+signoff` from a clean clone of commit a9f383c with an empty build folder,
+from 02:18 on 2026-12-24, 2 h 28 min. The commits after a9f383c change only
+the records and documents. Its top databases and final netlist are those of
+release-1.1-eighth (commit 70dda10, 2 h 35 min) byte for byte, and every
+figure below is the same in both runs.
 
 | level | `signoff run` | verdict |
 |---|---|---|
-| `tcspc_slice` | whole run in release-1.1-eighth's `make signoff` | SIGNOFF PASS, 30 passed |
-| `tcspc_top` | whole run in release-1.1-eighth's `make signoff` | SIGNOFF PASS, 31 passed (lock and record compared) |
+| `tcspc_slice` | whole run in release-1.1-tenth's `make signoff` | SIGNOFF PASS, 30 passed (lock and record compared) |
+| `tcspc_top` | whole run in release-1.1-tenth's `make signoff` | SIGNOFF PASS, 31 passed (lock and record compared) |
 
 Its top: setup +0.085 ns and hold +0.047 ns over both modes and every
 corner, clock slew 82.3 ps, VDD drop 0.458%, 456,331 um2 of cells,
@@ -85,8 +89,11 @@ built on them (release-1.1-ninth) (specification, section
 Flat and hierarchical timing; `signoff/pending`).
 
 The kit's extra DRC rules, which the sign-off runs leave out at the top, ran
-once over release-1.1-seventh's top by `make top-extra-drc` and passed
-(1 h 54 min at three cores).
+over release-1.1-seventh's top by `make top-extra-drc` and passed (1 h 54 min
+at three cores). They ran again, with the same variant configuration, over
+eighth's top, which is tenth's, and passed (40 min at four cores, the slices
+taken as black boxes since their own sign-off runs the same rules and passed
+on that GDS).
 
 The list of release 1.0's misses below is release 1.0's. The earlier attempts on the third outline are in the same
 record. Release 1.0's figures below are of the second outline (commit
