@@ -94,7 +94,10 @@ The insertion delay from each clock pin is given twice. The model figures are
 the minimum and maximum clock tree paths of the timing model of each corner,
 which a chip timer reads. The register figures are the earliest and latest
 arrival at any register of the top or of a slice, from the clock report on the
-sign-off parasitics. The chip's clock tree must bring its own registers on
+sign-off parasitics. A slice's registers stand there at the slice's clock pin
+plus the slice's insertion timed from that pin with a 0.1 ns edge and without
+the driving cell of the slice's own constraints, as the slice's timing model
+holds it (the ``from_pin`` rows of the slice's clock report). The chip's clock tree must bring its own registers on
 each interface to the block's arrival of that clock, since the port budgets
 below count from the mean arrival of the clock at the block's registers.
 

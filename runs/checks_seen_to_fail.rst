@@ -73,6 +73,10 @@ model tests                               13 planted faults in copies of the mod
                                           pin behind an inverter                             ``1 corners not measured``, exit 1
                                           (tests/cases/clock_report_inverted.tcl), at the
                                           fast corner
+``scripts/clock_report.sh``               the routed top of run release-1.1-tenth with the   ``the slice report holds no hclk register
+                                          slice's clock report written before the            insertion from the pin at slow_1p08V_125C``,
+                                          ``from_pin`` rows (``--slice-report``)             ``FAIL clock_report tcspc_top: ... 3 corners not
+                                                                                             measured``
 ``scripts/hold_buffers.py``               the top's records with a stage count line cut      ``unparsed line``; ``no stage counts``; ``ended on
                                           short; with a stage count file that does not       RSZ-0064 without a count``, exit 1 each
                                           exist; with no count of the stage database whose

@@ -767,3 +767,32 @@ by design, so the bound that the sign-off command prescribes for
 asynchronous inputs stays, as the specification already says after the
 trials of release-1.1-fifth. The constraint file was set back; nothing of
 the trial was committed to the flow.
+
+Clock report: the slice registers timed from the pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's clock report placed each slice's registers at the slice's clock
+pin plus the insertion from the slice's own clock report, which is timed with
+the driving cell of the slice's constraints at the clock port: 1.177 ns
+(``hclk``) and 1.144 ns (``tclk``) at the slow corner, where the slice's timing
+model and the top's tree step hold 1.083 and 0.987 ns. The slice's report now
+adds ``from_pin`` rows from a second session per corner, timed from a 0.1 ns
+edge at the clock pins without the driving cell (the views stage's way), and
+the top's report places the slice registers by them. The rows' means equal the
+views stage's insertion files to the last digit (1.083/0.987, 0.695/0.642,
+0.478/0.447 ns at slow/typ/fast). Run on tenth's databases (both levels pass,
+slice 12 s, top 32 s), the top's report changes only where the slice
+registers count::
+
+    slow corner             before                  from the pin
+    match hclk              top 3.817, slices 3.977  top 3.817, slices 3.883 (-0.065)
+    match tclk              top 3.842, slices 3.987  top 3.842, slices 3.830 (+0.012)
+    skew hclk domain        0.473                    0.466
+    skew tclk domain        0.358                    0.353
+
+The ``tclk`` match, the top's registers within 0.012 ns of the slices', is
+what the ``tdc_*`` groups of flat timing read (within 0.033 ns). The
+integration tables' register arrivals follow (``tclk`` at slow 3.433 to
+4.165 ns, was 3.573 to 4.325). The flow and the layout are untouched; the
+rest of tenth's steps do not read the clock report, apart from the
+integration tables, which were written again from the new report.

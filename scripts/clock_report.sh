@@ -76,6 +76,10 @@ finish() {
     echo "bars: insertion $insertion_bar ns, skew $skew_bar ns, crossing pairs $crossing_bar ns"
     echo "Arrivals are rising-edge latencies from the clock port in ns: min is the earliest, max the latest, and"
     echo "mean, mid_low and mid_high are taken over each sink's early and late arrivals averaged."
+    if [ "$level" = tcspc_slice ]; then
+        echo "from_pin rows: the registers' insertion from a 0.1 ns edge at the clock pin without the constraints'"
+        echo "driving cell, as the timing model holds it; the top's report places the slice registers by them."
+    fi
 } > "$report"
 
 # inputs
@@ -119,18 +123,24 @@ for corner in $corners; do
     fi
 done
 
-# one openroad session a corner, run side by side
+# one openroad session a corner, run side by side; at the slice a second one a corner times
+# the slice from its clock pins (from_pin), for the top's report
+sessions=clock
+[ "$level" = tcspc_slice ] && sessions="clock from_pin"
 pids=()
 for corner in $corners; do
     name=${corner_name[$corner]}
-    rm -f "$out/clock_$name.txt"
-    CLOCK_LEVEL=$level CLOCK_ODB=$odb CLOCK_CORNER=$name CLOCK_LIBS=${corner_libraries[$name]} \
-        CLOCK_SPEF=${corner_spef[$name]} CLOCK_SDC=constraints/$level.sdc CLOCK_DOMAINS=$domains \
-        CLOCK_SLICE_REPORT=$slice_report CLOCK_INSERTION_BAR=$insertion_bar CLOCK_SKEW_BAR=$skew_bar \
-        CLOCK_CROSSING_BAR=$crossing_bar CLOCK_SECTION=$out/clock_$name.txt CLOCK_DETAILS=$out/clock_$name.details \
-        SIGNOFF_MODE=func timeout 3600 openroad -no_splash -threads 1 -exit scripts/clock_report.tcl \
-        > "$out/clock_$name.log" 2>&1 &
-    pids+=($!)
+    for session in $sessions; do
+        rm -f "$out/${session}_$name.txt"
+        CLOCK_LEVEL=$level CLOCK_ODB=$odb CLOCK_CORNER=$name CLOCK_LIBS=${corner_libraries[$name]} \
+            CLOCK_SPEF=${corner_spef[$name]} CLOCK_SDC=constraints/$level.sdc CLOCK_DOMAINS=$domains \
+            CLOCK_SLICE_REPORT=$slice_report CLOCK_INSERTION_BAR=$insertion_bar CLOCK_SKEW_BAR=$skew_bar \
+            CLOCK_CROSSING_BAR=$crossing_bar CLOCK_SECTION=$out/${session}_$name.txt \
+            CLOCK_DETAILS=$out/${session}_$name.details CLOCK_FROM_PIN=$([ $session = from_pin ] && echo 1 || echo 0) \
+            SIGNOFF_MODE=func timeout 3600 openroad -no_splash -threads 1 -exit scripts/clock_report.tcl \
+            > "$out/${session}_$name.log" 2>&1 &
+        pids+=($!)
+    done
 done
 statuses=()
 for pid in "${pids[@]}"; do
@@ -145,15 +155,34 @@ index=0
 for corner in $corners; do
     name=${corner_name[$corner]}
     section=$out/clock_$name.txt
-    status=${statuses[$index]}
-    index=$((index + 1))
-    if [ "$status" -ne 0 ] || ! tail -n 1 "$section" 2> /dev/null | grep -Eq "^end $name (PASS|FAIL) [0-9]+$"; then
-        cause=$(grep -m1 -E '^Error|Aborted|Signal' "$out/clock_$name.log" || echo "exit status $status")
-        echo "$name did not finish ($cause), see $out/clock_$name.log" >> "$report"
+    finished=1
+    for session in $sessions; do
+        status=${statuses[$index]}
+        index=$((index + 1))
+        if [ "$status" -ne 0 ] || ! tail -n 1 "$out/${session}_$name.txt" 2> /dev/null | grep -Eq "^end $name (PASS|FAIL) [0-9]+$"; then
+            cause=$(grep -m1 -E '^Error|Aborted|Signal' "$out/${session}_$name.log" || echo "exit status $status")
+            echo "$name did not finish ($cause), see $out/${session}_$name.log" >> "$report"
+            finished=0
+        fi
+    done
+    if [ $finished = 0 ]; then
         unmeasured=$((unmeasured + 1))
         continue
     fi
-    unparsed=$(grep -vcE '^$|^(corner|parasitics|tree|insertion|skew|match|balance|crossing|end) ' "$section")
+    # The from_pin session's register insertion rows go into the corner's section, before its
+    # end line, without a verdict; its other rows and its verdicts are not the slice's and are
+    # left out.
+    if [ "$level" = tcspc_slice ]; then
+        rows=$(grep -E '^insertion +(hclk|tclk) +registers ' "$out/from_pin_$name.txt" | sed -E 's/^insertion /from_pin  /; s/ (PASS|FAIL)$/ -/')
+        if [ "$(printf '%s\n' "$rows" | grep -c '^from_pin ')" -ne 2 ]; then
+            echo "$name: the from_pin session gives no register insertion of hclk and tclk, see $out/from_pin_$name.txt" >> "$report"
+            unmeasured=$((unmeasured + 1))
+            continue
+        fi
+        { sed '$d' "$section"; echo; printf '%s\n' "$rows"; tail -n 1 "$section"; } > "$section.joined" \
+            && mv "$section.joined" "$section"
+    fi
+    unparsed=$(grep -vcE '^$|^(corner|parasitics|tree|insertion|from_pin|skew|match|balance|crossing|end) ' "$section")
     if [ "$unparsed" -ne 0 ] || grep -qiwE -- '-?(nan|inf)' "$section"; then
         echo "$name has unparsed lines in $section" >> "$report"
         unmeasured=$((unmeasured + 1))

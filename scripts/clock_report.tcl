@@ -77,7 +77,30 @@ if {$spef eq ""} {
 }
 load_parasitics $spef
 set ::clock_tree_built 1
+# The top's tree brings a clock edge to the slice's clock pins, with no driving cell before
+# them. With CLOCK_FROM_PIN set, the slice is timed that way: its constraints without their
+# driving cells, and a 0.1 ns edge at each clock port, as the slice's timing model is timed
+# (flow/common/write_views.tcl). The driving cell of the slice's constraints puts 0.09 ns
+# (hclk) and 0.16 ns (tclk) on every register's insertion at the slow corner, which the
+# top's tree does not have.
+set from_pin [expr {[info exists ::env(CLOCK_FROM_PIN)] && $::env(CLOCK_FROM_PIN)}]
+if {$from_pin} {
+    rename ::set_driving_cell ::kept_set_driving_cell
+    proc ::set_driving_cell {args} {}
+}
 source [parameter CLOCK_SDC]
+if {$from_pin} {
+    rename ::set_driving_cell {}
+    rename ::kept_set_driving_cell ::set_driving_cell
+    set clock_ports [all_inputs]
+    foreach port [all_inputs -no_clocks] {
+        set clock_ports [lsearch -all -inline -not -exact $clock_ports $port]
+    }
+    if {![llength $clock_ports]} {
+        error "no clock port"
+    }
+    set_input_transition 0.1 $clock_ports
+}
 set_propagated_clock [all_clocks]
 # Port loads set by the constraints are timed wrongly until the parasitics are read again.
 set parasitics [load_parasitics $spef]
@@ -85,7 +108,7 @@ set parasitics [load_parasitics $spef]
 puts $section "corner $corner"
 puts $section "parasitics $parasitics"
 
-# slice insertion from the slice's own report
+# slice insertion from the slice's own report, timed from the clock pin (from_pin rows)
 set slice_insertion [dict create]
 if {$level eq "tcspc_top"} {
     set channel [open [parameter CLOCK_SLICE_REPORT]]
@@ -93,14 +116,14 @@ if {$level eq "tcspc_top"} {
     while {[gets $channel line] >= 0} {
         if {[regexp {^corner (\S+)$} $line -> name]} {
             set in_corner [expr {$name eq $corner}]
-        } elseif {$in_corner && [regexp {^insertion +(\S+) +registers +(\d+) +(\S+) +(\S+) +(\S+) +(\S+) +(\S+) } $line -> clock count low mean high mid_low mid_high]} {
+        } elseif {$in_corner && [regexp {^from_pin +(\S+) +registers +(\d+) +(\S+) +(\S+) +(\S+) +(\S+) +(\S+) } $line -> clock count low mean high mid_low mid_high]} {
             dict set slice_insertion $clock [dict create low $low mean $mean high $high mid_low $mid_low mid_high $mid_high]
         }
     }
     close $channel
     foreach clock {hclk tclk} {
         if {![dict exists $slice_insertion $clock]} {
-            error "the slice report holds no $clock register insertion at $corner"
+            error "the slice report holds no $clock register insertion from the pin at $corner"
         }
         foreach key {low mean high mid_low mid_high} {
             if {![string is double -strict [dict get $slice_insertion $clock $key]]} {
