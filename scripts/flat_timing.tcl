@@ -148,14 +148,20 @@ foreach slice $slices {
     }
 }
 close $groups
-if {$reading ne "flat"} {
-    record complete 1
-    close $result
-    close $summary
-    exit
+
+# the rising arrival of a budget's reference register, midway between early and late, in ns
+proc reference_arrival {pin clock} {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found $clock]} {
+        error "the reference register [get_full_name $pin] has no rising $clock arrival"
+    }
+    return [sta::time_sta_ui [lindex [dict values [dict get $found $clock]] 0]]
 }
 
 # port budgets
+# Each reading names the register that its port budgets count from: the flat reading's mean
+# is over every register, the hierarchical one's over the top's own, since a slice is a
+# timing model there.
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set reference ""
@@ -163,7 +169,17 @@ foreach clock [all_clocks] {
         set reference [string range $key [string length $name,] end]
     }
     set against [expr {$reference eq "" ? "the clock source" : $reference}]
-    say "  $name port budgets against $against, mean register arrival [ns [mean_clock_arrival $name]] ns"
+    set arrival ""
+    if {$reference ne ""} {
+        set arrival ", its own [ns [reference_arrival $::clock_arrival::chosen($name,$reference) $name]] ns"
+    }
+    say "  $name port budgets against $against$arrival, mean register arrival [ns [mean_clock_arrival $name]] ns"
+}
+if {$reading ne "flat"} {
+    record complete 1
+    close $result
+    close $summary
+    exit
 }
 
 # parasitic annotation
