@@ -204,11 +204,14 @@ readings, not of a path, and the check reports them until they are removed.
   0.028 ns (fast) slower in the model, and every ``hclk`` group differs by
   0.02 to 0.04 ns. Models re-timed with the delivered edges on
   release-1.1-seventh's databases took the groups over the margin from 14 to
-  9. Built whole with those models (run release-1.1-ninth), the tree's
-  ``hclk`` aim moved with the lower insertion and took the top's ``tclk``
-  registers along, and every ``tdc_*`` group read 0.063 to 0.076 ns apart
-  (34 groups over). The edges stay at 0.1 ns until the ``tclk`` aim is
-  derived for them.
+  9. Built whole with those models (run release-1.1-ninth), every
+  ``tdc_*`` group read 0.063 to 0.076 ns apart (34 groups over). The
+  hierarchical reading counts the TDC port budgets from the top's ``tclk``
+  sink nearest the mean of its nine (four flops and five lock-up latches),
+  and in that build the latches' taps ended 0.13 to 0.22 ns before the
+  flops, so the reference was a latch 0.050 ns before the flat reading's
+  (record of run release-1.1-tenth). The edges stay at 0.1 ns until the
+  latches' taps are aimed with the flops.
 - ``scan_in`` (0.040 to 0.043 ns on three slices in release-1.1-eighth)
   adds to the clock edge the port budget's reference register. The top's
   sign-off sets the input delay from the mean arrival of the top's own

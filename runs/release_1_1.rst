@@ -796,3 +796,34 @@ integration tables' register arrivals follow (``tclk`` at slow 3.433 to
 4.165 ns, was 3.573 to 4.325). The flow and the layout are untouched; the
 rest of tenth's steps do not read the clock report, apart from the
 integration tables, which were written again from the new report.
+
+Flat timing: where the ``tdc_*`` groups' offset comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both readings of ``scripts/flat_timing.sh`` now name the register that their
+port budgets count from (commit 39fdb02). Run on tenth's and ninth's
+databases in the functional mode at the slow corner (2 sessions each, about
+3 min), with a probe copy of the script, not committed, that also listed the
+hierarchical reading's ``tclk`` sinks and their active-edge arrivals as the
+sign-off command's port budgets count them::
+
+    run     flat reference (slice register)   hier reference                      hier mean
+    tenth   f1_time[8] of u_slice3, 3.811     u_tclk_early.sync_second, 3.818    3.792
+    ninth   f0_code[0] of u_slice2, 3.564     scan_lockup3_0_tclk_rclk, 3.514    3.519
+
+    hier tclk sinks   4 flops of u_clock_reset     5 lock-up latches (GATE_N, opening edge)
+    tenth             3.818                        3.688 3.724 3.783 3.798 3.867
+    ninth             3.618                        3.400 3.423 3.445 3.445 3.489
+
+The hierarchical reading takes the mean over the top's nine ``tclk`` sinks and
+counts from the one nearest it at every corner. The four flops arrive
+together, but the five lock-up latches lie 0.13 to 0.22 ns before them in
+ninth and 0.13 ns before to 0.05 ns after them in tenth. In ninth the
+reference was a latch 0.050 ns before the flat reference, which is the
+offset of ninth's ``tdc_*`` groups (0.063 to 0.076 ns over the corners); in
+tenth it was a flop within 0.007 ns of it. Ninth's record put the offset on
+the tree's ``hclk`` aim; the aim moved the whole top, but what set the groups
+apart is where the latches' taps ended and which sink fell nearest the mean.
+A fix would aim each latch's tap by its opening edge at the flops' arrival
+and the flops at the slices' registers, so that every sink of the small
+population stands near the slices' mean. It is not made or run here.

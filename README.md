@@ -57,8 +57,13 @@ Commit 70dda10 gives the top's antenna stage a last repair against
 cumulative limits 10% under the kit's, and commit 19c9902 repeats the rounds
 at the kit's limits after it. Commit fc967d2 timed the slice's model from the
 clock slews that the top delivers. Built whole in run release-1.1-ninth it
-moved the tree's aim and left 34 flat-timing groups over the margin, so it
-is reverted.
+left 34 flat-timing groups over the margin, so it is reverted. The
+`tdc_*` groups there hinged on a lock-up latch whose tap ended 0.05 ns
+before the flat reading's reference (record of release-1.1-tenth). Commit
+91d60f3 has the project's clock report place the slice registers by their
+insertion from the clock pin, as the slice's timing model holds it, and
+commit 39fdb02 has both flat-timing readings name their reference
+registers.
 
 The latest whole run is release-1.1-tenth (`runs/release_1_1.rst`): `make
 signoff` from a clean clone of commit a9f383c with an empty build folder,
