@@ -231,23 +231,26 @@ passed, 0 failed in 8 min 24 s. The same on commit ff12c46 with `CI_JOBS=5`,
 beside the slice flow of run release-1.1-second, gave 12 passed, 0 failed in
 21 min 17 s, and on commit de0af6c with `CI_JOBS=4`, on a replacement machine
 (Debian 13) beside the flow of run release-1.1-seventh, 12 passed, 0 failed
-in 21 min 38 s. The step times below are those of commit c73c387.
+in 21 min 38 s. Commit 91d60f3, from a fresh clone with an empty HOME and
+`CI_JOBS=6` beside the flow of run release-1.1-eleventh, gave 12 passed,
+0 failed in 9 min 7 s. The step times below are those of commits c73c387
+and 91d60f3.
 
-| step | lane | seconds |
-|---|---|---|
-| `top-mutants` | function | 503 |
-| `top-coverage` | function | 176 |
-| `top-function` | function | 161 |
-| `slice-function` | function | 163 |
-| `slice-place` | flow | 127 |
-| `slice-floorplan-check` | flow | 2 |
-| `slice-early` | flow | 12 |
-| `top-synth` | flow | 44 |
-| `top-early` | flow | 19 |
-| `model-tests` | test | 10 |
-| `unit-benches` | test | 67 |
-| `reset-xcheck` | test | 14 |
-| whole run | | 504 |
+| step | lane | seconds, c73c387 | seconds, 91d60f3 |
+|---|---|---|---|
+| `top-mutants` | function | 503 | 546 |
+| `top-coverage` | function | 176 | 193 |
+| `top-function` | function | 161 | 169 |
+| `slice-function` | function | 163 | 171 |
+| `slice-place` | flow | 127 | 155 |
+| `slice-floorplan-check` | flow | 2 | 2 |
+| `slice-early` | flow | 12 | 13 |
+| `top-synth` | flow | 44 | 47 |
+| `top-early` | flow | 19 | 18 |
+| `model-tests` | test | 10 | 7 |
+| `unit-benches` | test | 67 | 72 |
+| `reset-xcheck` | test | 14 | 18 |
+| whole run | | 504 | 546 |
 
 | target | does |
 |---|---|
