@@ -65,17 +65,19 @@ insertion from the clock pin, as the slice's timing model holds it, and
 commit 39fdb02 has both flat-timing readings name their reference
 registers.
 
-The latest whole run is release-1.1-tenth (`runs/release_1_1.rst`): `make
-signoff` from a clean clone of commit a9f383c with an empty build folder,
-from 02:18 on 2026-12-24, 2 h 28 min. The commits after a9f383c change only
-the records and documents. Its top databases and final netlist are those of
-release-1.1-eighth (commit 70dda10, 2 h 35 min) byte for byte, and every
-figure below is the same in both runs.
+The latest whole run is release-1.1-eleventh (`runs/release_1_1.rst`):
+`make signoff` from a clean clone of commit 91d60f3 with an empty build
+folder, from 04:53 on 2026-12-24, 2 h 33 min. The commits after 91d60f3
+change the records, the documents and the reference registers that flat
+timing names (39fdb02), and flat timing was run again with that script on
+the same build. Its top databases and final netlist are those of
+release-1.1-tenth (commit a9f383c) and release-1.1-eighth (commit 70dda10)
+byte for byte, and every figure below is the same in the three runs.
 
 | level | `signoff run` | verdict |
 |---|---|---|
-| `tcspc_slice` | whole run in release-1.1-tenth's `make signoff` | SIGNOFF PASS, 30 passed (lock and record compared) |
-| `tcspc_top` | whole run in release-1.1-tenth's `make signoff` | SIGNOFF PASS, 31 passed (lock and record compared) |
+| `tcspc_slice` | whole run in release-1.1-eleventh's `make signoff` | SIGNOFF PASS, 30 passed (lock and record compared) |
+| `tcspc_top` | whole run in release-1.1-eleventh's `make signoff` | SIGNOFF PASS, 31 passed (lock and record compared) |
 
 Its top: setup +0.085 ns and hold +0.047 ns over both modes and every
 corner, clock slew 82.3 ps, VDD drop 0.458%, 456,331 um2 of cells,
