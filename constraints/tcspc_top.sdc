@@ -33,16 +33,12 @@ set_timing_derate -late -net_delay 1.05
 # functional mode holds the test bypasses of the resets off
 set_case_analysis 0 [get_ports test_mode]
 
-# The flow reads this file without SIGNOFF_MODE and leaves scan_en free, so that timing
-# repair also sees the shift paths. The lock-up latches where a scan chain changes clock
-# exist from the scan stitching on and are named by the two clocks. The flow finds them in
-# its database, since its strict reading of this file takes no pattern that matches nothing.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    # functional mode holds scan shift off
-    set_case_analysis 0 [get_ports scan_en]
-
-    set scan_crossings [get_cells -quiet {scan_lockup*_tclk_hclk scan_lockup*_tclk_oclk scan_lockup*_oclk_hclk scan_lockup*_tclk_rclk scan_lockup*_rclk_hclk}]
-} else {
+# Read as it stands, this file gives the functional mode that is signed off. The flow sets
+# SCAN_ENABLE_FREE and leaves scan_en free, so that timing repair also sees the shift paths.
+# The lock-up latches where a scan chain changes clock exist from the scan stitching on and
+# are named by the two clocks. The flow finds them in its database, since its strict reading
+# of this file takes no pattern that matches nothing.
+if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
     # scan_en holds one value in each mode and changes only between shift and capture, so
     # its tree into all four domains is bounded by the 40 ns tester period
     set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_en]
@@ -58,6 +54,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     if {[llength $names]} {
         set scan_crossings [get_cells $names]
     }
+} else {
+    # functional mode holds scan shift off
+    set_case_analysis 0 [get_ports scan_en]
+
+    set scan_crossings [get_cells -quiet {scan_lockup*_tclk_hclk scan_lockup*_tclk_oclk scan_lockup*_oclk_hclk scan_lockup*_tclk_rclk scan_lockup*_rclk_hclk}]
 }
 
 # A lock-up latch where a chain changes clock feeds only the next register's scan data, a

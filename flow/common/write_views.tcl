@@ -9,6 +9,16 @@ if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
 }
 set views $::env(VIEW_DIR)
+
+# constraints as signed off
+# The flow sets SCAN_ENABLE_FREE, under which the functional constraints leave scan_en free.
+# A model is written from the constraints as they are signed off, with scan_en held, unless
+# the level asks for a model of both modes (VIEW_SCAN_FREE): the top's flow and sign-off read
+# one slice model a corner in both of their modes, so the slice's functional model keeps
+# scan_en free and its scan ports timed.
+if {!([info exists ::env(VIEW_SCAN_FREE)] && $::env(VIEW_SCAN_FREE))} {
+    unset -nocomplain ::env(SCAN_ENABLE_FREE)
+}
 file mkdir $views
 set libraries [dict create slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) fast $::env(FAST_LIB_FILES)]
 foreach library [dict get $libraries $corner] {

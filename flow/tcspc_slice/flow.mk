@@ -104,7 +104,7 @@ $(SLICE_VIEWS)/tcspc_slice.lef: $(SLICE_STAMPS)/views
 	pids=""; \
 	for corner in slow typ fast; do \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			VIEW_INSERTION=1 VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) & pids="$$pids $$!"; \
+			VIEW_INSERTION=1 VIEW_SCAN_FREE=1 VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) & pids="$$pids $$!"; \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=7_views_shift_$$corner \
 			VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DATABASE=$(SLICE_RESULTS)/6_final.odb VIEW_DIR=$(SLICE_VIEWS) & pids="$$pids $$!"; \
 	done; \

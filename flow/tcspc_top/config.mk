@@ -14,6 +14,8 @@ SLICE_DESIGN_JSON = $(PROJECT_ROOT)/designs/tcspc_slice.json
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; top, slice = (json.load(open(name))["files"] for name in sys.argv[1:]); print(" ".join(name for name in top if name not in slice))' $(DESIGN_JSON) $(SLICE_DESIGN_JSON)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tcspc_top.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
+# The functional constraints leave scan_en free when this is set, which only the flow does.
+export SCAN_ENABLE_FREE = 1
 
 # slice views
 export SLICE_VIEW_DIR ?= $(PROJECT_ROOT)/build/views/tcspc_slice
