@@ -66,7 +66,8 @@ depth  random dropped  random loss  poisson dropped  poisson loss  rotation drop
 The rotation workload drops nothing at any depth, and no queue ever holds
 more than one of its events, so it does not bound ``QUEUE_DEPTH`` from below.
 The script exits with status 1 if the rotation workload drops an event. The
-random and Poisson losses are reported, not required. Figures below about
+random and Poisson losses miss the requirement of no drops in spread traffic
+(Specification, section Data flow and latency). Figures below about
 ten drops rest on a single seed and give only the order of magnitude.
 
 ``QUEUE_DEPTH`` is 2, so the losses at depths 2 and 4 were measured again

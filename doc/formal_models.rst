@@ -39,9 +39,11 @@ An event is tagged with the filling page when the crossbar register loads it
 the grant. The drain request register, D1 and D2 carry a sweep request to its
 read and, one edge later, its clear. The pixel marker swaps the pages when the
 drain is idle, is held one deep while it is busy, and is an overrun while
-another is held. The clear after reset keeps the drain busy until
-``page_ctrl`` has seen ``clear_done``. Line markers pair with pixel markers as
-the Interface specification describes in section Histogram pages.
+another is held. The clear after reset holds off the first swap, as a drain
+in progress does, until ``page_ctrl`` has seen ``clear_done``, while the
+``drain_busy`` register and the status bit stay 0. Line markers pair with
+pixel markers as the Interface specification describes in section Histogram
+pages.
 
 The drain uses the counts of ``page_ctrl`` and ``drain_ctrl``. With S the swap
 edge and L the edge that loads the sweep's last request into the ``dr_*``

@@ -87,7 +87,7 @@ at the pins moves each transfer between the two domains by that amount,
 against setup in one direction and hold in the other, and it adds to the
 0.5 ns matching between the two clocks that the specification sets inside the
 block. ``oclk`` and ``rclk`` may have any phase and may drift against the
-others. In shift mode all four clock ports carry the tester clock with one
+others, each up to 1,000 ppm from its nominal frequency. In shift mode all four clock ports carry the tester clock with one
 waveform.
 
 The insertion delay from each clock pin is given twice. The model figures are

@@ -99,7 +99,8 @@ the previous page has been fully read and cleared. A marker that arrives while
 the previous drain is still in progress is held, one deep, and the swap is
 made as soon as the drain has read and cleared its last bin. A marker that
 arrives while another is held is counted in ``OVERRUN`` and otherwise
-ignored. A marker that is high when ``rst_n`` is released is not an edge.
+ignored. A marker that is high at the first ``hclk`` edge after ``rst_n`` rises
+is not an edge.
 
 A rising edge of ``mark_line`` pairs with a pixel marker. It pairs with the
 pixel marker whose edge was detected in the same or one of the four preceding
@@ -148,15 +149,17 @@ bits       field        meaning
 43         write        1 for a write, 0 for a read
 42         done         0 in a request, 1 in a response
 41:32      address      register word address
-31:0       data         write data, or read data in a response
+31:0       data         write data, or in a response the data of the request
+                        (write) or the register's value (read)
 =========  ===========  =====================================================
 
 The node samples ``ring_in`` at every ``rclk`` edge and drives ``ring_out``
 from a register. A frame with ``hop`` not 0, or with ``done`` set, is sent on
 with ``hop`` reduced by one (or unchanged when 0) starting at the edge after
 its last bit is sampled. A request with ``hop`` = 0 is executed. The node then
-sends the response, with ``done`` = 1, the same address and write bit, and the
-data written or the register's value after the access. The response starts
+sends the response, with ``done`` = 1, the same address and write bit, and for
+a read the register's value. A write's response carries the data of the
+request. A response leaves the node with hop 0. The response starts
 within 8 ``rclk`` cycles of the request's last bit. The controller must leave
 at least 16 idle cycles between the last bit of a frame and the start bit of
 the next one. A read of an unused address returns 0, and a write to it or to a
@@ -170,7 +173,7 @@ Registers are 32 bits wide. Reserved bits read as 0.
 =============  ==========  ===============================================  =================  ======
 address        name        fields                                           reset              access
 =============  ==========  ===============================================  =================  ======
-0x000+c        CHANNEL     [11:0] shift, [22:16] window low,                shift 0, low 0,    RW
+0x000+c        CHANNEL     [11:0] shift, unsigned, [22:16] window low,      shift 0, low 0,    RW
 (c = 0..31)                [30:24] window high                              high 127
 0x020          ENABLE      bit c enables channel c                          0                  RW
 0x021          BANK_MAP0   [2c+1:2c] map of channel c, c = 0..15            0xE4E4E4E4         RW
@@ -192,7 +195,8 @@ register, so they change together. Configuration written over the ring is in
 effect for every conversion sampled at ``tdc_valid`` after the first bit of
 the write's response. ``phase_ok`` is set when the check after reset release
 has found ``hclk`` and ``tclk`` in the expected phase. ``drain busy`` is high
-from a swap until the closed page's last bin is cleared.
+from a swap until the closed page's last bin is cleared, and 0 during the clear
+after reset.
 
 Resets
 ------
@@ -206,20 +210,24 @@ reset           effect
                 most 600 ``hclk`` cycles after ``rst_n`` rises, and every
                 conversion sampled after that is accepted. ``ro_valid`` is 0
                 while the reset is held. A ring frame may start at the fifth
-                ``rclk`` edge after ``rst_n`` rises.
+                ``rclk`` edge after ``rst_n`` rises (its start bit sampled at
+                that edge).
 ``link_rst_n``  The readout alone. ``ro_valid`` falls at once and stays 0
                 while the reset is held. The beats not yet sent are lost.
                 The page being drained is still read and cleared, and is
-                counted in ``ABORT`` if any of its beats was lost. After the
-                release the stream starts again with the first beat of the
-                next page to close. ``ro_ready`` may be high from the first
+                counted in ``ABORT`` if any of its beats was lost. Every page
+                swapped while the reset is held is also read and cleared
+                without being sent and is counted in ``ABORT``, and so is a
+                page swapped within 9 ``hclk`` cycles after the release,
+                depending on the ``oclk`` phase. The stream starts again with
+                the first beat of the next page swapped after that. ``ro_ready`` may be high from the first
                 ``oclk`` edge after the release. Histograms, registers and the
                 ring are not affected.
 ``ring_rst_n``  The ring node alone. A frame in progress is lost, and
                 ``ring_out`` is 0 while the reset is held. A register write
                 in progress completes or is not made at all. Registers keep
                 their contents. A frame may start at the fifth ``rclk`` edge
-                after the release.
+                after the release (its start bit sampled at that edge).
 ==============  ============================================================
 
 Where requests meet
@@ -245,7 +253,12 @@ TIMEBASE or CHANNEL written during traffic          each event binned with the o
                                                     new window applies to events enqueued
                                                     after the write
 ``link_rst_n`` during a drain                       page counted in ``ABORT``, bins still
-                                                    cleared, next page sent whole
+                                                    cleared; so is every page swapped while
+                                                    the reset is held, and one swapped
+                                                    within 9 ``hclk`` cycles after the
+                                                    release, depending on the ``oclk``
+                                                    phase; the next page swapped after that
+                                                    sent whole
 ``ring_rst_n`` during a frame                       frame lost, registers kept
 a counter write in the cycle of an increment        the write clears, the increment is lost
 pixel marker in the first cycle after ``rst_n``     held until the clear has finished,

@@ -275,8 +275,9 @@ poisson   each channel with probability 0.15 in each       random       3.0e-2
 
 The losses are a property of the chosen depth. Bursts that meet in one bank
 overflow a queue of two entries, and at depth 4 the same traffic would lose
-1.7e-6 and 2.3e-3. They are counted in ``DROP_COUNT``, reported and not
-required. The figures come from ten runs of the cycle model of 10^6 ``hclk``
+1.7e-6 and 2.3e-3. They are counted in ``DROP_COUNT``. Random bins and Poisson
+arrivals are spread traffic, so these losses miss the requirement of 3.2 events
+per ``hclk`` cycle spread over channels and bins without drops. The figures come from ten runs of the cycle model of 10^6 ``hclk``
 cycles each, named in the Cycle model document.
 
 Front end
@@ -477,7 +478,9 @@ register, and nothing after allocation can stall.
 ``mark_pixel`` and ``mark_line`` pass through ``sync_2ff`` into ``hclk`` and
 through edge detectors that reset to the asserted state, so a marker held high
 through reset is not an edge. A pixel marker swaps the pages when no drain is
-in progress and all four slices report ``clear_done``. The clear after reset
+in progress and all four slices report ``clear_done``. With no drain in
+progress the swap is made at the second ``hclk`` edge after the first one that
+samples ``mark_pixel`` high. The clear after reset
 counts as a drain, so the first swap waits for it. A pixel marker that arrives
 during a drain is held, one deep, and makes the swap when the drain ends. One
 that arrives while another is held gives an overrun pulse. At each swap the map
@@ -516,13 +519,14 @@ or 10 beats at one beat per ``oclk`` cycle. The 16 beats of the FIFO cover it
 with 6 beats of margin, so a page leaves at the full stream rate.
 
 With ``ro_ready`` held high a page leaves in 2,048 ``oclk`` cycles, which is
-20.48 us. A swap is followed by about 10 ``hclk`` cycles up to the first FIFO
-write (the wait for the spacing rule, the read path and the top input register)
-and 3 ``oclk`` cycles up to the first valid beat (the write pointer
-synchronizer and the readout register), 0.11 us in all. The shortest dwell
-without an overrun is therefore at most 20.6 us, within the 21 us required.
+20.48 us. A swap is followed by 12 ``hclk`` cycles up to the first FIFO write
+(the first drain request 6 edges after the swap, for the spacing rule, then the
+five return stages) and 3 to 4 ``oclk`` cycles up to the first valid beat (the
+write pointer synchronizer and the readout register), at most 0.14 us in all.
+The shortest dwell without an overrun is therefore at most 20.62 us, within the
+21 us required.
 When markers come that fast the held marker swaps as soon as the sweep ends,
-while the last beats of the page still wait in the FIFO, so part of the 0.11 us
+while the last beats of the page still wait in the FIFO, so part of the 0.14 us
 overlaps the previous page. The queues do not enter this figure, because events
 that wait in them at a swap are counted in the new page.
 

@@ -156,7 +156,7 @@ from its unit bench. Every run is recorded in `runs/`.
 | target | limit | measured | source |
 |---|---|---|---|
 | events per hclk cycle, spread traffic | 3.2 at least | 3.2 | bench, test=workload |
-| dropped events, spread traffic | 0 | 0 | bench, test=workload |
+| dropped events, spread traffic (rotation workload) | 0 | 0 | bench, test=workload |
 | events per cycle aimed at one bank | 0.99 at least | 1.0 | bench, test=one_bank |
 | page drain with `ro_ready` high (oclk cycles) | 2048 at most | 2048 | bench, test=drain |
 | losses at `QUEUE_DEPTH` 2, random bins / Poisson (known weakness) | stated | 1.9e-4 / 3.0e-2 | cycle model, ten runs of 10^6 cycles |
