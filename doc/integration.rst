@@ -127,7 +127,11 @@ Port budgets
    :end-before: .. end budgets
 
 The budgets are those of the delivered constraints, ``tcspc_top.sdc`` for the
-functional mode and ``tcspc_top_shift.sdc`` for scan shift. A maximum is the
+functional mode and ``tcspc_top_shift.sdc`` for scan shift. Read as it stands,
+in OpenSTA alone or in any session, ``tcspc_top.sdc`` gives the functional mode
+that is signed off, with ``scan_en`` and ``test_mode`` held at 0. Only the
+layout flow sets ``SCAN_ENABLE_FREE``, under which the file leaves ``scan_en``
+free so that timing repair also sees the shift paths. A maximum is the
 time that the chip may spend outside the block on that path, counted from the
 clock edge at the block's registers. Asynchronous inputs pass two-flop
 synchronizers or reset synchronizers inside the block, so the chip need not
@@ -189,7 +193,11 @@ hold-fix summary       ``doc/hold_fix.rst``             hold buffers of each lev
 
 Each Liberty file is written from the routed database in a session with one
 corner and one mode loaded, so that its arcs hold the delays of that corner
-alone. Setup and hold of the inputs are tables over the slew at the input
+alone. The top's functional models are written from ``tcspc_top.sdc`` as it
+stands, with ``scan_en`` held at 0. The slice's functional models are written
+with ``scan_en`` free, as the layout flow reads the slice's constraints, because
+the top's flow and sign-off read one slice model a corner in both of their
+modes: they hold the slice's scan arcs beside its functional ones. Setup and hold of the inputs are tables over the slew at the input
 pin, timed with the on-chip variation in place. The slice's clock pins are
 timed from a 0.1 ns edge, while the top's tree delivers hclk at 0.068, 0.042
 and 0.027 ns and tclk at 0.104, 0.063 and 0.039 ns (slow, typical, fast), so

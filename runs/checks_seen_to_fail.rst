@@ -86,4 +86,11 @@ model tests                               13 planted faults in copies of the mod
                                           to a repair buffer                                 um, cumulative ratio 737.4), exit 1; with a
                                                                                              report path that klayout could not write,
                                                                                              ``FAIL ... no report``, exit 1
+``scripts/handoff_constraints.sh``        ``tcspc_top.sdc`` of commit f218874, whose         ``FAIL handoff_constraints: read_sdc stopped:
+                                          default branch finds the lock-up latches in the    Error: tcspc_top_old.sdc, 61 invalid command
+                                          OpenROAD database, with release-1.1-twelfth's      name "ord::get_db_block"``, exit 1
+                                          netlist
+``scripts/handoff_constraints.sh``        the delivered ``tcspc_top.sdc`` of                 ``scan_en logic value X``, ``FAIL
+                                          release-1.1-twelfth with its ``set_case_analysis   handoff_constraints: scan_en is not held at 0``,
+                                          0`` on ``scan_en`` removed                         exit 1
 ========================================  =================================================  ===================================================

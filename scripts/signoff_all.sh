@@ -58,4 +58,7 @@ step scan-top scripts/scan_flush_top.sh build/views/tcspc_top/tcspc_top.v \
     build/tcspc_top/reports/ihp-sg13g2/tcspc_top/base/scan_chains.txt build/views/tcspc_slice/tcspc_slice.v build/tcspc_top/scan_flush
 step reset-xcheck scripts/xcheck.sh
 
+# the top's delivered functional constraints in OpenSTA alone, with the delivered netlist
+step handoff-constraints scripts/handoff_constraints.sh
+
 steps_summary

@@ -138,7 +138,8 @@ own logic has not been checked against them.
 `QUEUE_DEPTH` is 2, the value that the specification's sizing rule gives; it
 loses 1.9e-4 of events with random bins and 3.0e-2 with Poisson arrivals at
 3.2 events per hclk cycle, and none in the rotation workload (Specification,
-section Data flow and latency), a known weakness of the chosen depth. The
+section Data flow and latency), a known weakness of the chosen depth, which
+misses the requirement of no drops in spread traffic. The
 mutation check leaves four survivors that no test of the specified behaviour
 can see (`runs/bench_mutants.rst`).
 
@@ -284,3 +285,4 @@ database and its sign-off parasitics. Each was seen to fail on a bad input
 | `scripts/flat_timing.sh` | the top timed flat with every slice from its own netlist and parasitics, against each level's report |
 | `scripts/scan_flush.sh`, `scan_flush_top.sh` | a random pattern shifted through every chain of the final netlists |
 | `scripts/xcheck.sh` | a four-state Icarus simulation of both levels in which no control output is unknown after reset |
+| `scripts/handoff_constraints.sh` | the top's delivered `tcspc_top.sdc`, read with the delivered netlist in OpenSTA alone and an empty environment, loads to its end and holds `scan_en` at 0 |
