@@ -65,24 +65,33 @@ insertion from the clock pin, as the slice's timing model holds it, and
 commit 39fdb02 has both flat-timing readings name their reference
 registers.
 
-The latest whole run is release-1.1-eleventh (`runs/release_1_1.rst`):
-`make signoff` from a clean clone of commit 91d60f3 with an empty build
-folder, from 04:53 on 2026-12-24, 2 h 33 min. The commits after 91d60f3
-change the records, the documents and the reference registers that flat
-timing names (39fdb02), and flat timing was run again with that script on
-the same build. Its top databases and final netlist are those of
-release-1.1-tenth (commit a9f383c) and release-1.1-eighth (commit 70dda10)
-byte for byte, and every figure below is the same in the three runs.
+Commit a5d9d50 makes `tcspc_top.sdc`, read as it stands, the functional mode
+that is signed off (`scan_en` held at 0); only the layout flow sets
+`SCAN_ENABLE_FREE` and leaves `scan_en` free. The top's functional models are
+written in that mode; the slice's keep `scan_en` free, since the top's flow
+and sign-off read one slice model a corner in both modes (Integration notes,
+section Views and corners).
+
+The latest whole run is release-1.1-twelfth (`runs/release_1_1.rst`):
+`make signoff` from a clean clone of commit a5d9d50 with an empty build
+folder on a machine with no earlier build, from 18:13 on 2026-12-24,
+2 h 25 min. The commits after a5d9d50 change the documents and the records
+and add the hand-off constraints check (bd21152), which was run by hand on
+that build's views and passed. The top's final database is that of
+release-1.1-eleventh (commit 91d60f3), tenth and eighth byte for byte, and
+every figure below is the same in those runs; the top's functional models
+and its delivered constraints are new.
 
 | level | `signoff run` | verdict |
 |---|---|---|
-| `tcspc_slice` | whole run in release-1.1-eleventh's `make signoff` | SIGNOFF PASS, 30 passed (lock and record compared) |
-| `tcspc_top` | whole run in release-1.1-eleventh's `make signoff` | SIGNOFF PASS, 31 passed (lock and record compared) |
+| `tcspc_slice` | whole run in release-1.1-twelfth's `make signoff` | SIGNOFF PASS, 30 passed (lock and record compared) |
+| `tcspc_top` | whole run in release-1.1-twelfth's `make signoff` | SIGNOFF PASS, 31 passed (lock and record compared) |
 
 Its top: setup +0.085 ns and hold +0.047 ns over both modes and every
 corner, clock slew 82.3 ps, VDD drop 0.458%, 456,331 um2 of cells,
-79.54 mW. 15 of the 16 project steps pass, the stricter antenna reading
-among them (no marker). Flat timing fails. It meets setup and hold, but
+79.54 mW. 15 of the 16 project steps in the run pass, the stricter antenna
+reading among them (no marker), and the hand-off constraints check passes
+by hand. Flat timing fails. It meets setup and hold, but
 14 of 168 slice port groups differ from the hierarchical reading by more
 than 0.040 ns. Eight are the slices' resets in shift (1.06 ns), where the
 reset bound ignores clock latency while the slice model's recovery arcs hold
@@ -236,7 +245,8 @@ beside the slice flow of run release-1.1-second, gave 12 passed, 0 failed in
 (Debian 13) beside the flow of run release-1.1-seventh, 12 passed, 0 failed
 in 21 min 38 s. Commit 91d60f3, from a fresh clone with an empty HOME and
 `CI_JOBS=6` beside the flow of run release-1.1-eleventh, gave 12 passed,
-0 failed in 9 min 7 s. The step times below are those of commits c73c387
+0 failed in 9 min 7 s, and commit 31f17de, in the same way beside the flow of
+run release-1.1-twelfth, 12 passed, 0 failed in 8 min 12 s. The step times below are those of commits c73c387
 and 91d60f3.
 
 | step | lane | seconds, c73c387 | seconds, 91d60f3 |
