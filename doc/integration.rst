@@ -212,9 +212,9 @@ What was not checked
 --------------------
 
 Both levels pass the sign-off command in the whole ``make signoff`` of run
-release-1.1-twelfth (commit a5d9d50), and the views are built from the
+release-1.1-thirteenth (commit d22ecc2), and the views are built from the
 databases that it judged. Its top databases are those of runs
-release-1.1-eighth and -tenth byte for byte, which passed alike. One of the
+release-1.1-eighth, -tenth and -twelfth byte for byte, which passed alike. One of the
 project's own checks fails there and stands in
 ``signoff/pending``: flat and hierarchical timing agree within 0.040 ns on
 154 of 168 slice port groups. The eight reset groups in shift differ by the

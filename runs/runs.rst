@@ -47,6 +47,7 @@ release-1.1-ninth       both         final  +0.221  0       +0.040    0         
 release-1.1-tenth       both         final  +0.085  0       +0.047    0         0    456,331     release_1_1.rst
 release-1.1-eleventh    both         final  +0.085  0       +0.047    0         0    456,331     release_1_1.rst
 release-1.1-twelfth     both         final  +0.085  0       +0.047    0         0    456,331     release_1_1.rst
+release-1.1-thirteenth  both         final  +0.085  0       +0.047    0         0    456,331     release_1_1.rst
 ======================  ===========  =====  ======  ======  ========  ========  ===  ==========  =========================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the

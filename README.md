@@ -72,26 +72,25 @@ written in that mode; the slice's keep `scan_en` free, since the top's flow
 and sign-off read one slice model a corner in both modes (Integration notes,
 section Views and corners).
 
-The latest whole run is release-1.1-twelfth (`runs/release_1_1.rst`):
-`make signoff` from a clean clone of commit a5d9d50 with an empty build
-folder on a machine with no earlier build, from 18:13 on 2026-12-24,
-2 h 25 min. The commits after a5d9d50 change the documents and the records
-and add the hand-off constraints check (bd21152), which was run by hand on
-that build's views and passed. The top's final database is that of
+The latest whole run is release-1.1-thirteenth (`runs/release_1_1.rst`):
+`make signoff` from a clean clone of commit d22ecc2 with an empty build
+folder, from 20:43 on 2026-12-24, 2 h 29 min, after release-1.1-twelfth
+(commit a5d9d50, the first on this machine). The commits after d22ecc2
+change only the records. The top's final database is that of
 release-1.1-eleventh (commit 91d60f3), tenth and eighth byte for byte, and
 every figure below is the same in those runs; the top's functional models
-and its delivered constraints are new.
+and its delivered constraints are new since twelfth.
 
 | level | `signoff run` | verdict |
 |---|---|---|
-| `tcspc_slice` | whole run in release-1.1-twelfth's `make signoff` | SIGNOFF PASS, 30 passed (lock and record compared) |
-| `tcspc_top` | whole run in release-1.1-twelfth's `make signoff` | SIGNOFF PASS, 31 passed (lock and record compared) |
+| `tcspc_slice` | whole run in release-1.1-thirteenth's `make signoff` | SIGNOFF PASS, 30 passed (lock and record compared) |
+| `tcspc_top` | whole run in release-1.1-thirteenth's `make signoff` | SIGNOFF PASS, 31 passed (lock and record compared) |
 
 Its top: setup +0.085 ns and hold +0.047 ns over both modes and every
 corner, clock slew 82.3 ps, VDD drop 0.458%, 456,331 um2 of cells,
-79.54 mW. 15 of the 16 project steps in the run pass, the stricter antenna
-reading among them (no marker), and the hand-off constraints check passes
-by hand. Flat timing fails. It meets setup and hold, but
+79.54 mW. 16 of the 17 project steps pass, the stricter antenna reading
+(no marker) and the hand-off constraints check among them. Flat timing
+fails. It meets setup and hold, but
 14 of 168 slice port groups differ from the hierarchical reading by more
 than 0.040 ns. Eight are the slices' resets in shift (1.06 ns), where the
 reset bound ignores clock latency while the slice model's recovery arcs hold
