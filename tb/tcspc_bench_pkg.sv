@@ -138,12 +138,17 @@ package tcspc_bench_pkg;
   endfunction
 
   // a time code whose corrected value is the micro-time given
+  // The TDC measures from 0, so its time is never below the code. Only where the code pushes the
+  // measurement past 4095, which periods above 3840 allow, is a time one period lower sent.
   function automatic int time_for(int micro_time, int dither, int shift, int period);
+    int measured;
     int value;
-    value = micro_time + dither - shift;
-    if (value < 0) begin
-      value = value + period;
-    end else if (value > 4095) begin
+    measured = micro_time - shift;
+    if (measured < 0) begin
+      measured = measured + period;
+    end
+    value = measured + dither;
+    if (value > 4095) begin
       value = value - period;
     end
     return value;

@@ -1,7 +1,7 @@
 module tcspc_tb #(
   // The bench may neither read nor override a parameter of the design, so it is given the
   // queue depth that tcspc_top is built with.
-  parameter int QUEUE_DEPTH = 2
+  parameter int QUEUE_DEPTH = 6
 );
 
   import tcspc_bench_pkg::*;
@@ -238,6 +238,7 @@ module tcspc_tb #(
       "one_bank": limit_us = 1200.0;
       "random": limit_us = 1200.0;
       "resets": limit_us = 1100.0;
+      "workload": limit_us = 2300.0;
       default: limit_us = 900.0;
     endcase
     #(limit_us * 1000.0);
@@ -339,7 +340,7 @@ module tcspc_tb #(
 
   // heads whose slot has come; a corrected time that this dither code cannot give waits for another code
   // A late head delays the rest of its channel by as much. Otherwise the waiting conversions would
-  // follow in consecutive slots and overflow a queue of depth 2 while its bank is busy.
+  // follow in consecutive slots and could overflow the queue while its bank is busy.
   function automatic void plan_directed(ref int fired [$], ref int chosen [$]);
     for (int c = 0; c < CHANNELS; c++) begin
       int time_code;
@@ -465,6 +466,7 @@ module tcspc_tb #(
     rate_denominator = denominator;
     bin_mode = mode;
     rate_accumulator = 0;
+    rotation_pointer = 0;
   endtask
 
   // pages
@@ -987,7 +989,7 @@ module tcspc_tb #(
 
   // tests
 
-  // channels and bins in rotation at 4.8 conversions per tclk cycle, then one marker
+  // channels and bins in rotation at 4.8 conversions per tclk cycle and one marker, then random bins
   task automatic test_workload();
     int page;
     longint dropped;
@@ -1021,6 +1023,79 @@ module tcspc_tb #(
     counted = u_score.page_total(page);
     cycles = real'(slots) * 1.5;
     $display("FIGURE events_per_cycle %0.4f", real'(counted) / cycles);
+
+    random_workload(dropped);
+  endtask
+
+  // random bins at 4.8 conversions per tclk cycle on shifted channels, a marker every 25 us
+  task automatic random_workload(longint rotation_dropped);
+    int addresses [$];
+    logic [31:0] data [$];
+    int pages [$];
+    int page;
+    longint moment;
+    longint start_ps;
+    longint sent_before;
+    longint sent;
+    longint counted;
+    longint dropped;
+    longint random_dropped;
+
+    // period 3840, every third channel shifted
+    addresses = {REG_ENABLE, REG_TIMEBASE};
+    data = {32'hffff_ffff, timebase(3840)};
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(REG_CHANNEL + c);
+      data.push_back(channel_setting((c % 3 == 0) ? 1 + random_below(random_state, 3839) : 0, 0, 127));
+    end
+    write_registers(addresses, data);
+    check_registers(addresses, 1'b0);
+
+    // An event can wait behind a full queue, each entry granted within a round of 32, so the
+    // page bounds around a marker allow for that wait on top of the quiet latency.
+    latency_cycles = QUIET_CYCLES + CHANNELS * QUEUE_DEPTH;
+    set_traffic('1, 24, 5, BIN_RANDOM);
+    sent_before = conversions_sent;
+    traffic_slots_left = 40000;
+    @(u_clocks.frame_start);
+    #(0.5);
+    start_ps = now_ps();
+    traffic_on = 1'b1;
+
+    for (int k = 1; k <= 20; k++) begin
+      wait_until_ps(start_ps + longint'(k) * 25_000_000);
+      raise_markers(1'b1, 1'b0, 0, moment);
+      pages.push_back(u_score.close_page(moment, 0));
+    end
+    while (traffic_slots_left != 0) begin
+      @(posedge tclk);
+    end
+    #(12.5);
+    traffic_on = 1'b0;
+    traffic_slots_left = -1;
+    wait_cycles(100);
+    pixel(0, page);
+    pages.push_back(page);
+    read_drop_counts(dropped);
+    wait_pages(60.0);
+    check_registers('{REG_STATUS, REG_OVERRUN}, 1'b1);
+
+    // every conversion sent lies in its window, so it is counted or dropped
+    sent = conversions_sent - sent_before;
+    counted = 0;
+    foreach (pages[k]) begin
+      counted += u_score.page_total(pages[k]);
+    end
+    random_dropped = dropped - rotation_dropped;
+    $display("random bins: %0d sent, %0d counted, %0d dropped in %0d pages", sent, counted, random_dropped, pages.size());
+    if (counted + random_dropped != sent) begin
+      fail($sformatf("random bins: %0d counted and %0d dropped of %0d sent", counted, random_dropped, sent));
+    end
+    if (dropped != 0) begin
+      fail($sformatf("%0d dropped in rotation and %0d in random bins, spread over channels and bins", rotation_dropped, random_dropped));
+    end
+    $display("FIGURE random_events %0d", counted);
+    $display("FIGURE random_dropped_events %0d", random_dropped);
     $display("FIGURE dropped_events %0d", dropped);
   endtask
 
