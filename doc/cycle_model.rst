@@ -65,12 +65,11 @@ depth  random dropped  random loss  poisson dropped  poisson loss  rotation drop
 
 The rotation workload drops nothing at any depth, and no queue ever holds
 more than one of its events, so it does not bound ``QUEUE_DEPTH`` from below.
-The script exits with status 1 if the rotation workload drops an event. The
-random and Poisson losses miss the requirement of no drops in spread traffic
-(Specification, section Data flow and latency). Figures below about
-ten drops rest on a single seed and give only the order of magnitude.
+The script exits with status 1 if the rotation workload drops an event.
+Figures below about ten drops rest on a single seed and give only the order of
+magnitude.
 
-``QUEUE_DEPTH`` is 2, so the losses at depths 2 and 4 were measured again
+The sizing rule reads the losses of random bins, so they were measured again
 over ten times as many cycles by ``python3 model/cycle_model.py --replicas 10
 --seed 2``. It runs ten independent copies of every workload and depth for
 1,000,000 ``hclk`` cycles each, all drawn from seed 2, and took 11 minutes on
@@ -87,10 +86,12 @@ depth  random dropped  random loss  poisson dropped  poisson loss  rotation drop
 6      0               0            7,488            2.3e-04       0
 =====  ==============  ===========  ===============  ============  ================
 
-The Specification gives the losses at depth 2 from this run. The random loss
-of the single run above is 2.1e-4 and that of the ten runs 1.9e-4. The drops
-come in bursts, when several channels hit one bank together, so a single run
-of 10^6 cycles varies by more than its count of drops alone would suggest.
+Random bins lose events at every depth up to 5 and none at 6, which is
+therefore the depth of ``tcspc_top`` (Specification, section Top units). The
+Specification gives the losses at depth 6 from this run. The drops come in
+bursts, when several channels hit one bank together, so a single run of 10^6
+cycles varies by more than its count of drops alone would suggest. Poisson
+arrivals lose events at every depth.
 
 What the model leaves out
 -------------------------

@@ -87,17 +87,21 @@ part of the Specification. A bench run is named by its plusarg.
      - With random bins at depth 4, a run of 20,000 cycles dropped events in
        16 of 300 seeds, so ``dropped_events`` would be a flaky figure.
      - serious
-     - The no-drop workload rotates channels and bins. Losses for random bins
-       and Poisson arrivals come from a cycle model over at least 10^6
-       cycles and are reported.
-     - ``test=workload`` (``dropped_events``), ``model/cycle_model.py``
+     - The depth is chosen from a cycle model over at least 10^6 cycles, in
+       which random bins drop nothing at depth 6 (row 28). The workload run
+       then adds random bins to its rotation and holds both to no drop.
+     - ``test=workload`` (``dropped_events`` over the rotation and 60,000
+       ``hclk`` cycles of random bins), ``model/cycle_model.py``
    * - 10
      - With a 2.5:1 die and a strip tall enough for the keep-out, the cells
        of the top fill only 30 to 37% of the strip for any slice shape. A
        deeper queue adds 3 to 4 points.
      - serious
-     - None. The outline, the keep-out and the slice row take precedence, and
-       the miss is listed with its figure.
+     - None. The outline, the keep-out and the slice row take precedence. The
+       strip was made as low as the keep-out allows, and the queues of depth
+       6 (row 28) then fill 65.3% of its core, which the die-area limit
+       leaves no room to bring down to 52%. The miss is listed with its
+       figure.
      - ``scripts/check_floorplan.py`` at every floorplan
    * - 11
      - Period and scale in separate registers bin all events above the old
@@ -247,10 +251,11 @@ part of the Specification. A bench run is named by its plusarg.
        events in a 21 us pixel) and 2.5e-6 at depth 4, and Poisson arrivals
        lose 3.0e-2 and 2.2e-3.
      - serious
-     - The depth is 2, the value of the accepted range 2 to 6 nearest the
-       planned size of the top. The losses at that depth are given with the
-       throughput figures as a known weakness.
-     - loss table of ``model/cycle_model.py``, README
+     - The sizing rule takes the smallest depth of the accepted range 2 to 6
+       at which random bins drop nothing, which is 6. The Poisson losses at
+       that depth are given with the throughput figures.
+     - ``test=workload`` (random bins), loss table of
+       ``model/cycle_model.py``
    * - 29
      - A register per slice on the drain address leaves the 2.3 mm net from
        ``drain_ctrl`` to slice 0 in place with its 800 fF. The extra stage

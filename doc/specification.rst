@@ -261,24 +261,27 @@ addresses, so P4 only selects and increments.
 Each bank takes one increment per ``hclk`` cycle. Traffic spread over channels
 and bins uses all four banks, while traffic aimed at one bank is limited to
 one event per cycle. The queues absorb short bursts. At 3.2 events per
-``hclk`` cycle the losses with ``QUEUE_DEPTH`` 2 are these.
+``hclk`` cycle the losses with ``QUEUE_DEPTH`` 6 are these.
 
 ========  ===============================================  ===========  ===========================
 workload  arrivals                                         bins         events lost
 ========  ===============================================  ===========  ===========================
 rotation  4.8 per ``tclk`` cycle, channels in rotation     in rotation  none
-random    4.8 per ``tclk`` cycle, channels in rotation     random       1.9e-4, about 1.5 in a
-                                                                        21 us pixel
-poisson   each channel with probability 0.15 in each       random       3.0e-2
-          ``tclk`` cycle
+random    4.8 per ``tclk`` cycle, channels in rotation     random       none
+poisson   each channel with probability 0.15 in each       random       2.3e-4, about 1.9 in a
+          ``tclk`` cycle                                                21 us pixel
 ========  ===============================================  ===========  ===========================
 
-The losses are a property of the chosen depth. Bursts that meet in one bank
-overflow a queue of two entries, and at depth 4 the same traffic would lose
-1.7e-6 and 2.3e-3. They are counted in ``DROP_COUNT``. Random bins and Poisson
-arrivals are spread traffic, so these losses miss the requirement of 3.2 events
-per ``hclk`` cycle spread over channels and bins without drops. The figures come from ten runs of the cycle model of 10^6 ``hclk``
-cycles each, named in the Cycle model document.
+Random bins send bursts of requests to one bank while its arbiter serves
+other channels, and six entries hold those bursts. Shallower queues drop
+them, so 6 is the only depth of the accepted range that meets the requirement
+of 3.2 events per ``hclk`` cycle spread over channels and bins without drops
+(section Top units). Poisson arrivals at the same mean rate come in
+longer bursts, and every depth of the accepted range loses some of them
+(7.0e-4 at depth 5). Drops are counted in ``DROP_COUNT``. The figures come
+from ten runs of the cycle model of 10^6 ``hclk`` cycles each, named in the
+Cycle model document, and the testbench's workload run holds the random
+workload to no drop over 60,000 ``hclk`` cycles.
 
 Front end
 ---------
@@ -398,15 +401,15 @@ unit                 instances  function
 
 An event is dropped when its queue holds ``QUEUE_DEPTH`` entries at the start
 of the cycle. A pop in the same cycle does not make room. ``QUEUE_DEPTH`` is a
-parameter of ``tcspc_top`` that may take any value from 2 to 6, and it is 2.
-The sizing rule takes the depth in that range that brings the top nearest its
-planned size of 15,000 cells. Synthesized by Yosys onto the kit's cells, with
-the slices as black boxes, the top's own logic came to 15,453 cells at depth
-2 and 17,233 at depth 4 with the register file in one place, so the rule gives
-2. The register file in sections brings depth 2 to 15,684 cells. The rotation workload of the
-testbench drops nothing at any depth and sets no lower bound. The losses that
-depth 2 gives under random traffic are stated with the throughput in section
-Data flow and latency.
+parameter of ``tcspc_top``, and it is 6. The requirements accept depths from 2
+to 6. The sizing rule takes the smallest of them at which traffic spread over
+channels and bins drops no event at 3.2 events per ``hclk`` cycle, with
+random bins as well as in rotation, and of those the depth that brings the
+top nearest its planned size of 15,000 cells. In the cycle model random bins
+drop events at every depth below 6, so the rule leaves 6 alone. The rotation
+workload drops nothing at any depth and sets no bound of its own.
+The flow's synthesis onto the kit's cells, with the slices as black boxes,
+gives the top 27,993 cells of its own at depth 6 (run top-depth-six).
 
 Register file
 ~~~~~~~~~~~~~
@@ -826,8 +829,10 @@ runs are selected by ``+test=``, and the main runs report these figures.
 run                     traffic                                             figure and goal
 ======================  ==================================================  ===============================
 ``test=workload``       channels and bins in rotation, 3.2 events per       ``events_per_cycle`` at least
-                        ``hclk`` cycle (4.8 per ``tclk`` cycle) for 20,000  3.2, ``dropped_events`` 0
-                        ``hclk`` cycles, the power activity
+                        ``hclk`` cycle (4.8 per ``tclk`` cycle) for 20,000  3.2, ``dropped_events`` 0 over
+                        ``hclk`` cycles, then random bins on the same       both parts
+                        arrivals for 60,000 ``hclk`` cycles with a pixel
+                        marker every 25 us, the power activity
 ``test=one_bank``       every event aimed at one bank                       ``one_bank_events_per_cycle`` at
                                                                             least 0.99
 ``test=drain``          one page read out with ``ro_ready`` high            ``page_drain_cycles`` at most

@@ -1,5 +1,5 @@
 module tcspc_top #(
-  parameter int QUEUE_DEPTH = 2
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic         hclk,
   input  logic         tclk,

@@ -103,11 +103,11 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 # lengths the slice's chain listing gives.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export SLICE_SCAN_CHAINS = $(SLICE_VIEW_DIR)/tcspc_slice_scan_chains.txt
-# The density stays above the strip's utilization (51.5% at placement). On the second
+# The density stays above the strip's utilization (65.3% at placement). On the second
 # outline, at 0.45, global placement spread 684 cells into the band of TDC port buffers that
 # then stood above the slices, and a region that held the top's cells in the strip failed,
 # since the placer kept every later buffer outside it.
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.68
 # The allocation region stops 16 rows below the slices, so that each slice's register
 # section and pin buffers keep the strip under that slice's south pins. Full height, on the
 # strip of 68 rows, it covered slice 2's pin field, slice 2's section went east of it, and
