@@ -36,7 +36,8 @@ TOP_PLACE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/rel
 TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_COMMON)/post_cts.tcl \
 	$(TOP_FLOW)/report_stage.tcl $(TOP_VIEWS) $(TOP_SLICE_CLOCKS)
 TOP_GRT_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/post_global_route.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/slice_insertion.tcl $(TOP_VIEWS) $(TOP_SLICE_CLOCKS)
-TOP_ROUTE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/route_antennas.tcl $(TOP_VIEWS)
+TOP_ROUTE_FIRST_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/flow.mk $(TOP_VIEWS)
+TOP_ROUTE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/flow.mk $(TOP_FLOW)/route_antennas.tcl $(TOP_VIEWS)
 TOP_FILL_INPUTS = $(TOP_FLOW)/config.mk
 TOP_FINAL_INPUTS = $(TOP_FLOW)/config.mk $(SLICE_VIEW_DIR)/tcspc_slice.gds $(SLICE_VIEW_DIR)/tcspc_slice_typ.lib
 TOP_VIEWS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_COMMON)/write_views.tcl \
@@ -86,8 +87,11 @@ $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb $(TOP_SLICE_VIEWS_MADE) top-always
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_SLICE_VIEWS_MADE) top-always
 	$(TOP_STAMP) $@ $(TOP_GRT_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
 
-$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb top-always
-	$(TOP_STAMP) $@ $(TOP_ROUTE_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
+$(TOP_STAMPS)/route_first: $(TOP_RESULTS)/5_1_grt.odb top-always
+	$(TOP_STAMP) $@ $(TOP_ROUTE_FIRST_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
+
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_2_route_first.odb top-always
+	$(TOP_STAMP) $@ $(TOP_ROUTE_INPUTS) $(TOP_RESULTS)/5_2_route_first.odb $(TOP_RESULTS)/5_1_grt.sdc
 
 $(TOP_STAMPS)/fill: $(TOP_RESULTS)/5_2_route.odb top-always
 	$(TOP_STAMP) $@ $(TOP_FILL_INPUTS) $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc
@@ -119,11 +123,22 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 # ended clean. The first route is therefore kept as 5_2_route_first.odb, and the antennas
 # that it leaves are repaired and routed again in a session of its own
 # (route_antennas.tcl), which writes 5_2_route.odb.
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route
+# The first route stops after TOP_ROUTE_ITERATIONS iterations. With the queues of depth 6 it
+# held four Metal2 spacing markers from its 14th iteration to its 17th, at about four minutes
+# an iteration, and the router goes on to its 64th unless stopped. route_antennas.tcl routes
+# the nets of the markers that are left again before the antennas.
+TOP_ROUTE_ITERATIONS = 15
+
+$(TOP_RESULTS)/5_2_route_first.odb: $(TOP_STAMPS)/route_first
 	rm -f $(TOP_RESULTS)/5_2_route_first.odb
-	$(TOP_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	$(TOP_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) do-5_2_route
+	cp $(TOP_WORK)/reports/ihp-sg13g2/tcspc_top/base/5_route_drc.rpt $(TOP_WORK)/reports/ihp-sg13g2/tcspc_top/base/5_route_first_drc.rpt
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_first.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route
+	rm -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas \
+		ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 	test -f $(TOP_RESULTS)/5_2_route.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/fill

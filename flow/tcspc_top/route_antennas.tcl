@@ -15,9 +15,63 @@ set_propagated_clock [all_clocks]
 # Up to three rounds: in run release-1.1-first one round mended 29 nets with 69 diodes and left
 # two scan-data nets over the limit on Metal3 (252 and 450), routed anew in that round.
 set args [list -output_drc $::env(REPORTS_DIR)/5_route_antennas_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 \
+    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
     -drc_report_iter_step 5]
 set t0 [clock seconds]
+
+# markers left by the first route
+# The first route stops after ROUTE_ITERATIONS iterations (flow.mk), and a few spacing
+# markers can be left where the router stalled. The nets of each marker lose their wires and
+# are routed again along their guides, up to three rounds.
+proc marked_nets {report} {
+    if {![file exists $report]} {
+        utl::error FLW 1042 "no DRC report $report"
+    }
+    set stream [open $report]
+    set names {}
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[string match net:* $source]} {
+                    lappend names [string range $source 4 end]
+                }
+            }
+        }
+    }
+    close $stream
+    return [lsort -unique $names]
+}
+
+proc reroute_marked {report round} {
+    global args
+    set block [ord::get_db_block]
+    set nets [marked_nets $report]
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 1043 "marked net $name not found"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 1044 "marker round $round: [llength $nets] nets routed again: [join $nets { }]"
+    set round_args $args
+    lset round_args 1 $::env(REPORTS_DIR)/5_route_markers_round$round.rpt
+    detailed_route {*}$round_args
+}
+
+set report $::env(REPORTS_DIR)/5_route_first_drc.rpt
+set marker_round 0
+while {[llength [marked_nets $report]] > 0 && $marker_round < 3} {
+    incr marker_round
+    reroute_marked $report $marker_round
+    set report $::env(REPORTS_DIR)/5_route_markers_round$marker_round.rpt
+}
+utl::info FLW 1045 "[llength [marked_nets $report]] marked nets left after $marker_round marker rounds, after [expr [clock seconds]-$t0] s"
 set round 0
 proc repair_rounds {violations last} {
     global args round t0
