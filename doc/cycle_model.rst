@@ -87,7 +87,9 @@ depth  random dropped  random loss  poisson dropped  poisson loss  rotation drop
 =====  ==============  ===========  ===============  ============  ================
 
 Random bins lose events at every depth up to 5 and none at 6, which is
-therefore the depth of ``tcspc_top`` (Specification, section Top units). The
+therefore the depth of ``tcspc_top`` (Specification, section Top units). At
+depth 6 some queue of the random runs held six events, so the depth has no
+entry to spare, although no event arrived at a full queue. The
 Specification gives the losses at depth 6 from this run. The drops come in
 bursts, when several channels hit one bank together, so a single run of 10^6
 cycles varies by more than its count of drops alone would suggest. Poisson

@@ -401,13 +401,13 @@ unit                 instances  function
 
 An event is dropped when its queue holds ``QUEUE_DEPTH`` entries at the start
 of the cycle. A pop in the same cycle does not make room. ``QUEUE_DEPTH`` is a
-parameter of ``tcspc_top``, and it is 6. The requirements accept depths from 2
-to 6. The sizing rule takes the smallest of them at which traffic spread over
-channels and bins drops no event at 3.2 events per ``hclk`` cycle, with
-random bins as well as in rotation, and of those the depth that brings the
-top nearest its planned size of 15,000 cells. In the cycle model random bins
-drop events at every depth below 6, so the rule leaves 6 alone. The rotation
-workload drops nothing at any depth and sets no bound of its own.
+parameter of ``tcspc_top``. The sizing rule takes, of the depths that the
+requirements accept (2 to 6), those at which traffic spread over channels and
+bins drops no event at 3.2 events per ``hclk`` cycle, with random bins as well
+as in rotation, and of those the one that brings the top nearest its planned
+size of 15,000 cells. In the cycle model random bins drop events at every
+depth below 6, so the range of ``QUEUE_DEPTH`` is 6 alone, and it is 6. The
+rotation workload drops nothing at any depth and sets no bound of its own.
 The flow's synthesis onto the kit's cells, with the slices as black boxes,
 gives the top 27,993 cells of its own at depth 6 (run top-depth-six).
 

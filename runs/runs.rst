@@ -48,6 +48,8 @@ release-1.1-tenth       both         final  +0.085  0       +0.047    0         
 release-1.1-eleventh    both         final  +0.085  0       +0.047    0         0    456,331     release_1_1.rst
 release-1.1-twelfth     both         final  +0.085  0       +0.047    0         0    456,331     release_1_1.rst
 release-1.1-thirteenth  both         final  +0.085  0       +0.047    0         0    456,331     release_1_1.rst
+top-depth-six           tcspc_top    grt    -0.062  -0.10   met       0         n/a  581,011     top_depth_six.rst
+top-depth-six-taller    tcspc_top    grt    +0.013  0       met       0         n/a  591,727     top_depth_six.rst
 ======================  ===========  =====  ======  ======  ========  ========  ===  ==========  =========================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the
