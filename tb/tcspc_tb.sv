@@ -235,7 +235,7 @@ module tcspc_tb #(
       "saturate": limit_us = 2400.0;
       "ring": limit_us = 1500.0;
       "config": limit_us = 1500.0;
-      "one_bank": limit_us = 1200.0;
+      "one_bank": limit_us = 1700.0;
       "random": limit_us = 1200.0;
       "resets": limit_us = 1100.0;
       "workload": limit_us = 2300.0;
@@ -1144,7 +1144,7 @@ module tcspc_tb #(
     queue_depth();
   endtask
 
-  // bursts on one bank that fill every queue to one below its depth, to its depth and past it
+  // bursts that leave every queue holding each count from one to its depth, and one past it
   task automatic queue_depth();
     int page;
     int group [CHANNELS];
@@ -1171,26 +1171,37 @@ module tcspc_tb #(
       end
     end
 
-    // the depth per channel, then one every 22 tclk cycles, which is 33 hclk cycles or one more
-    // than a round of 32 grants, so that at some grant of each queue an event arrives in the same
-    // cycle; a queue granted before its last event of the burst never holds one below the depth
-    // at that grant, so a lone event of another channel first moves the round-robin start, a
-    // different one on each bank
+    // three in consecutive tclk cycles per channel, alone on its bank
+    // Two of them are one hclk cycle apart, so the second arrives as the first is granted.
     start = 200;
-    for (int bank = 0; bank < 4; bank++) begin
-      queue_directed(8 * bank + 3, start - 100, bank_bin(8 * bank + 3, bank, group[8 * bank + 3]++));
-      for (int c = 0; c < CHANNELS; c++) begin
-        for (int k = 0; k < QUEUE_DEPTH; k++) begin
-          queue_directed(c, start + k, bank_bin(c, bank, group[c]++));
-        end
-        for (int n = 0; n < 36; n++) begin
-          queue_directed(c, start + 29 + 22 * n, bank_bin(c, bank, group[c]++));
-        end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        queue_directed(c, start + 8 * c + k, bank_bin(c, c % 4, group[c]++));
       end
-      start += 29 + 22 * 36 + 200;
+    end
+    start += 8 * CHANNELS + 200;
+
+    // each fill from three to the depth per channel, then one every 22 tclk cycles
+    // That is 33 hclk cycles, one more than a round of 32 grants, so an event meets a grant of each
+    // queue while it holds one below the fill, and again 32 arrivals later at two below. A queue
+    // granted before its last event of the burst is one lower at those grants, so a lone event of
+    // another channel first moves the round-robin start, a different one on each bank.
+    for (int fill = 3; fill <= QUEUE_DEPTH; fill++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        queue_directed(8 * bank + 3, start - 100, bank_bin(8 * bank + 3, bank, group[8 * bank + 3]++));
+        for (int c = 0; c < CHANNELS; c++) begin
+          for (int k = 0; k < fill; k++) begin
+            queue_directed(c, start + k, bank_bin(c, bank, group[c]++));
+          end
+          for (int n = 0; n < 36; n++) begin
+            queue_directed(c, start + 29 + 22 * n, bank_bin(c, bank, group[c]++));
+          end
+        end
+        start += 29 + 22 * 36 + 200;
+      end
     end
     end_directed(page);
-    check_directed_page(page, $sformatf("queues filled to %0d and %0d", QUEUE_DEPTH - 1, QUEUE_DEPTH));
+    check_directed_page(page, $sformatf("queues holding 1 to %0d at a grant", QUEUE_DEPTH));
 
     // one more than the depth per channel
     burst = QUEUE_DEPTH + 1;
