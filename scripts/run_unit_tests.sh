@@ -18,12 +18,12 @@ icarus_benches=" ring_master_tb clock_reset_tb "
 
 output=${UNIT_OUTPUT:-build/unit}
 
-# the queue loop runs at the top's depth of 2 and at the planned 4
+# the queue loop runs at the smallest accepted depth, the planned 4 and the top's 6
 runs=()
 for bench in tb/unit/*_tb.sv; do
     top=$(basename "$bench" .sv)
     if [ "$top" = bank_alloc_tb ]; then
-        runs+=("$top:DEPTH=2" "$top:DEPTH=4")
+        runs+=("$top:DEPTH=2" "$top:DEPTH=4" "$top:DEPTH=6")
     else
         runs+=("$top:")
     fi
