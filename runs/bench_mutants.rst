@@ -76,3 +76,38 @@ write's response, which comes at least about 12 ``hclk`` cycles after the
 load, so no test of the specified behaviour can see it.
 
 All four survivors stay listed as weaknesses of the bench.
+
+Survivors at depth 6
+--------------------
+
+With ``QUEUE_DEPTH`` 6 and the random-bin part of ``test=workload``, the
+mutation check (``--only lock,design,bench,coverage,mutants``, 2026-12-26)
+caught 27 of 30 over all modules and 17 of 20 in control logic. Besides the
+four above (now numbered 8, 10, 104 and 105) two survivors sit in queue
+entries that depth 2 does not have::
+
+    note: survivor 27 (all): rtl/channel_queue.sv:50: 'accept & occupied[index]' stuck at 1, in the logic of g_channel[14].u_queue.g_entry[4].load_hold
+    note: survivor 103 (control): rtl/channel_queue.sv:56: g_channel[1].u_queue.g_entry[2].load_shift stuck at 0 as the condition of 'load_shift ? ev_bin : bin_above[index]', in the logic of g_channel[1].u_queue.shift_bin
+
+Survivor 103 puts an event that arrives while its queue holds exactly three
+events and is granted in the same cycle into the wrong bin. No run reached
+that state: the bursts of ``test=one_bank`` filled every queue to its depth,
+so an arrival met a grant only at five and four entries. The bursts now leave
+every queue holding each count from 1 to ``QUEUE_DEPTH`` - 1 as an event
+arrives at its grant (three events in consecutive ``tclk`` cycles, then
+fills of 3 to ``QUEUE_DEPTH`` followed by a train of one event every 33
+``hclk`` cycles), and the run fails with the mutant in place (21,008 events
+counted, none in a wrong bin, on the design). That every count is reached on
+every channel was not measured.
+
+Survivor 27 loads the arriving bin into entry 4 whenever that entry is empty,
+accepted or not. The valid entries always run from entry 0 without a gap, a
+valid entry takes its bin only from a valid entry above it or from the
+arriving event, and the head's bin is read only with a request, so the bin
+of an empty entry never reaches an output. The check's proof, which starts
+from zeros, does not find that invariant, and the survivor stays.
+
+After the new bursts the check caught 27 of 30 and 18 of 20, with survivors
+8, 10, 27, 104 and 105. Coverage is 99.33% of lines and 99.29% of branches.
+The ten runs took 36.6 s together on a loaded machine (28.5 s before the
+new bursts, which add 159 us of simulated time to ``test=one_bank``).
