@@ -22,7 +22,9 @@ set t0 [clock seconds]
 # markers left by the first route
 # The first route stops after ROUTE_ITERATIONS iterations (flow.mk), and a few spacing
 # markers can be left where the router stalled. The nets of each marker lose their wires and
-# are routed again along their guides, up to three rounds.
+# are routed again along their guides, up to three rounds. A marked clock net also loses the
+# tree's double-spacing rule: in release-1.2-first each stalled marker lay between such a net
+# and a neighbour, and routed again with the rule the same two clock nets drew 13 markers.
 proc marked_nets {report} {
     if {![file exists $report]} {
         utl::error FLW 1042 "no DRC report $report"
@@ -53,6 +55,10 @@ proc reroute_marked {report round} {
         }
         if {$net eq "NULL"} {
             utl::error FLW 1043 "marked net $name not found"
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            utl::info FLW 1046 "[$net getName] loses rule [[$net getNonDefaultRule] getName]"
+            $net setNonDefaultRule NULL
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
