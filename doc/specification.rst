@@ -703,9 +703,12 @@ above the core margin, 260.82 um from the die edge. The die is then
 The register file lies in sections beside their users, and the slices' south
 pins all stand west of the keep-out, so far fewer nets cross the middle of the
 strip than in the first outline, where the strip needed 378 um for its
-routing. The top's cells at placement take 51.3% of the core beside the
-slices and the keep-out (423,408 um2 over 825,868 um2, run top-west-channel);
-without the west channel they took 52.4% (run top-tdc-band).
+routing. With queues of depth 6 the top's cells at placement take 65.3% of
+the core beside the slices and the keep-out (539,002 um2 over 825,868 um2,
+run top-depth-six). At 52% they would need a die of about 4,180,000 um2,
+over the die area of 4,090,000 um2, and the tallest strip within it (77 rows)
+gave a ``hclk`` tree over the insertion and skew targets (run
+top-depth-six-taller), so the strip stays at 68 rows.
 The second outline had a band of five rows above the slices for the buffers of
 the TDC ports and a strip of 72 rows, and its cells took 46.3% (run
 release-1.0); the third had no band and channels of 20.16 um, and took 51.5%
@@ -716,7 +719,8 @@ region covered slice 2's pins, and global routing overflowed along its edge
 (``runs/top_third_outline.rst``).
 
 Utilization is measured as standard-cell area over core area less macros,
-slices and keep-out. It is held at 52% at both levels.
+slices and keep-out. The target is 52% at both levels. The slice meets it,
+and the top misses it at depth 6.
 
 Power and clock structure
 -------------------------

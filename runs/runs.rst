@@ -50,6 +50,7 @@ release-1.1-twelfth     both         final  +0.085  0       +0.047    0         
 release-1.1-thirteenth  both         final  +0.085  0       +0.047    0         0    456,331     release_1_1.rst
 top-depth-six           tcspc_top    grt    -0.062  -0.10   met       0         n/a  581,011     top_depth_six.rst
 top-depth-six-taller    tcspc_top    grt    +0.013  0       met       0         n/a  591,727     top_depth_six.rst
+release-1.2-first       both         final  -0.032  -0.03   +0.072    0         0    581,202     release_1_2.rst
 ======================  ===========  =====  ======  ======  ========  ========  ===  ==========  =========================
 
 The bench and mutation runs are recorded in ``bench_mutants.rst``, and the

@@ -10,189 +10,131 @@ stream. The design has two levels, four hardened slices (`tcspc_slice`, eight
 front ends and a bank of four 512x16 two-port SRAMs each) under the top
 (`tcspc_top`, queues, crossbar, page swap, drain, readout and register ring).
 
-![tcspc_top, routed](runs/tcspc_top_release_1_1_eighth.png)
+![tcspc_top, routed](runs/tcspc_top_release_1_2_first.png)
 
 The routed top: the four slices in a row along the north edge, the top's
 logic in the strip below them (colours by module, queues and allocators in
 the middle), and the keep-out for the process and temperature monitor in the
-south-east corner (run `release-1.1-eighth` in `runs/`, whose databases run
-`release-1.1-tenth` built again byte for byte).
+south-east corner (run `release-1.2-first` in `runs/`).
 
-## Release 1.0
+## Status
 
-Release 1.0 is tagged `v1.0`. Its layout, views and figures all come from run
-`release-1.0`: `make signoff` on a fresh clone of commit da103a3 with an empty
-build folder (`runs/release_1_0.rst`). The commits after da103a3 change only
-the bench, the documents and the record, and `make views` on the release
-commit in that clone rebuilt no stage.
+`QUEUE_DEPTH` is 6, the only depth of the accepted range at which traffic
+spread over channels and bins drops no event at 3.2 events per `hclk` cycle
+with random bins as well as in rotation (Specification, section Top units).
+The top is laid out for it on the outline of release 1.1, and the slice is
+unchanged.
 
-| level | `signoff run` | verdict |
-|---|---|---|
-| `tcspc_slice` | whole run in `make signoff` | SIGNOFF PASS, 30 passed |
-| `tcspc_slice` | `--release` | SIGNOFF PASS, 30 passed |
-| `tcspc_top` | whole run in `make signoff` | SIGNOFF FAIL on `record` alone, which held the second outline's figures |
-| `tcspc_top` | `--record` on the same databases | SIGNOFF PASS, 30 passed, record written |
-| `tcspc_top` | `--release` | SIGNOFF PASS, 31 passed (record compared) |
-
-**Closed.** Both levels pass every check of the sign-off command, with the
-die-area goals and the record: timing in both modes at every corner, slew,
-capacitance and fanout, clock slew and port skew, antennas, LVS, routing, the
-kit's DRC rules (the main rules only at the top), crossings, equivalence, the
-bench, coverage, mutants, gate-level simulation, power and IR. The hand-off
-views are built by make (below), the hold-fix summary is in `doc/hold_fix.rst`
-and the integration notes in `doc/integration.rst`.
-
-**Open since release 1.0.** The flow builds the top on the third outline: a
-band of two row heights above the slices holds the 672 TDC port buffers in a
-row 0.84 um above them, and a channel west of slice 0 carries one more
-TopMetal1 pair (commit 68c421c, `runs/top_west_channel.rst`). The die is
-3,172.80 x 1,251.18 um (2.54:1, 3,969,744 um2) and the top's utilization at
-placement 51.3%. Commit 94ddd8d gives the top's hclk scan lock-up latches
-taps of their own and splits clock leaves whose sinks span over 500 um.
-Commits 325d05d and b6bf04c read the slices' clock insertion, which the top's
-tree is aimed with, as the slice's timing model holds it, and give the tree a
-lead per clock.
-
-Commit 70dda10 gives the top's antenna stage a last repair against
-cumulative limits 10% under the kit's, and commit 19c9902 repeats the rounds
-at the kit's limits after it. Commit fc967d2 timed the slice's model from the
-clock slews that the top delivers. Built whole in run release-1.1-ninth it
-left 34 flat-timing groups over the margin, so it is reverted. The
-`tdc_*` groups there hinged on a lock-up latch whose tap ended 0.05 ns
-before the flat reading's reference (record of release-1.1-tenth). Commit
-91d60f3 has the project's clock report place the slice registers by their
-insertion from the clock pin, as the slice's timing model holds it, and
-commit 39fdb02 has both flat-timing readings name their reference
-registers.
-
-Commit a5d9d50 makes `tcspc_top.sdc`, read as it stands, the functional mode
-that is signed off (`scan_en` held at 0); only the layout flow sets
-`SCAN_ENABLE_FREE` and leaves `scan_en` free. The top's functional models are
-written in that mode; the slice's keep `scan_en` free, since the top's flow
-and sign-off read one slice model a corner in both modes (Integration notes,
-section Views and corners).
-
-The latest whole run is release-1.1-thirteenth (`runs/release_1_1.rst`):
-`make signoff` from a clean clone of commit d22ecc2 with an empty build
-folder, from 20:43 on 2026-12-24, 2 h 29 min, after release-1.1-twelfth
-(commit a5d9d50, the first on this machine). The commits after d22ecc2
-change only the records. The top's final database is that of
-release-1.1-eleventh (commit 91d60f3), tenth and eighth byte for byte, and
-every figure below is the same in those runs; the top's functional models
-and its delivered constraints are new since twelfth.
+The latest whole run is release-1.2-first (`runs/release_1_2.rst`):
+`make signoff` from a clean clone with an empty build folder, started on
+commit ee15527 at 01:16 on 2026-12-26. It was stopped and started again
+twice in the top's detailed routing, on commits 67589e0 and ae9615c, which
+change only the routing stage, so the content stamps kept every stage before
+it. The top is routed clean, with its GDS and hand-off views. The last
+signed-off layout is that of release-1.1-thirteenth (commit d22ecc2), at
+`QUEUE_DEPTH` 2.
 
 | level | `signoff run` | verdict |
 |---|---|---|
-| `tcspc_slice` | whole run in release-1.1-thirteenth's `make signoff` | SIGNOFF PASS, 30 passed (lock and record compared) |
-| `tcspc_top` | whole run in release-1.1-thirteenth's `make signoff` | SIGNOFF PASS, 31 passed (lock and record compared) |
+| `tcspc_slice` | whole run in `make signoff` | SIGNOFF FAIL on `record` alone: the bench's two new figures (`bench_random_events`, `bench_random_dropped_events`) were not yet in `runs/signoff.csv` |
+| `tcspc_slice` | `--record` on the same databases | SIGNOFF PASS, 29 passed, record written |
+| `tcspc_top` | whole run in `make signoff` | not signed off: `slack` and `clocks` fail (below); 22 checks had passed when this was written, and mutants, DRC, LVS, levels and record had not ended |
 
-Its top: setup +0.085 ns and hold +0.047 ns over both modes and every
-corner, clock slew 82.3 ps, VDD drop 0.458%, 456,331 um2 of cells,
-79.54 mW. 16 of the 17 project steps pass, the stricter antenna reading
-(no marker) and the hand-off constraints check among them. Flat timing
-fails. It meets setup and hold, but
-14 of 168 slice port groups differ from the hierarchical reading by more
-than 0.040 ns. Eight are the slices' resets in shift (1.06 ns), where the
-reset bound ignores clock latency while the slice model's recovery arcs hold
-the slice's own insertion. The specification gives the resets no port
-budget to time them otherwise. The rest came from the model's 0.1 ns clock
-edge (up to 0.026 ns on every `hclk` group) and from the port budgets'
-reference registers (0.018 ns on `scan_in`). Models re-timed with the
-delivered edges on release-1.1-seventh's databases left 9 groups over the
-margin, the eight resets and `ev_valid` at 0.040 ns, but not with the tree
-built on them (release-1.1-ninth) (specification, section
-Flat and hierarchical timing; `signoff/pending`).
+Its top, on sign-off's extraction: setup -0.032 ns at the slow corner in the
+functional mode on one of 10,875 endpoints (+14.237 ns in shift), hold
++0.072 ns at the fast corner in both modes, static VDD drop 0.45%. The
+flow's own final report read +0.14 ns of setup. The slice is that of
+release 1.1: setup +0.635 ns, hold +0.093 ns, clock slew 106.5 ps, VDD drop
+0.10%, 220,972 um2 of cells, 12.81 mW.
 
-The kit's extra DRC rules, which the sign-off runs leave out at the top, ran
-over release-1.1-seventh's top by `make top-extra-drc` and passed (1 h 54 min
-at three cores). They ran again, with the same variant configuration, over
-eighth's top, which is tenth's, and passed (40 min at four cores, the slices
-taken as black boxes since their own sign-off runs the same rules and passed
-on that GDS).
+The top is not signed off. Two checks of the sign-off command fail, each in
+`signoff/pending` with its cause and mend:
 
-The list of release 1.0's misses below is release 1.0's. The earlier attempts on the third outline are in the same
-record. Release 1.0's figures below are of the second outline (commit
-da103a3), not of what the current flow builds.
+- `slack`: `scan_in[6]` to `u_slice3/scan_in[0]` misses the functional
+  mode's 5.0 ns budget on scan ports by 0.032 ns. The repair buffer at the
+  port drives 540 fF of wire to slice 3's pin, which the signal reaches with
+  a 0.95 ns slew.
+- `clocks`: two sinks of one leaf of the gated `bank_map1` clock, about
+  790 um apart, see a clock slew of 175.6 ps at the typical corner against
+  150 ps.
 
-**Open.** Three of the project's own bars at the top are missed and stand in
-`signoff/pending` with their figures and causes, with one antenna finding
-below:
+Both need a repeater or a split leaf, by a scripted ECO on the routed
+database or in the flow; neither is made yet. The project's own checks of
+`make signoff` (floorplan, clocks, hold buffers, strict antennas, flat
+timing, scan flush, reset check, hand-off constraints) run after the top's
+sign-off and had not run on this layout when this was written.
 
-- Top utilization is 46.3% against 52%. The keep-out needs a strip of 260 um,
-  and the top's cells fill 52% of a strip of about 250 um, so the target
-  cannot be met at this depth and register-file split (two outlines tried).
-- The top's clock skew is 0.666 ns on `tclk` and 0.654 ns on `hclk` at the
-  slow corner (bar 0.6, `scripts/clock_report.sh`). Five lock-up latches
-  0.8 to 2.2 mm apart share one net of the `tclk` tree. On `hclk` the flow
-  balanced the top's registers against the midpoint of the slice model's
-  clock-tree arcs (1.05 ns behind the pin), while the slice's registers
-  average 1.18 ns, and the slice pins arrive 0.13 ns later on extracted wires
-  than on the flow's estimate.
-- Flat and hierarchical timing differ by more than 0.040 ns on 42 of 168
-  slice port groups, up to 0.95 ns on `trst_n` in shift. Flat timing itself
-  meets setup (+0.132 ns) and hold (+0.061 ns).
+**Open.** These stand in `signoff/pending` with their figures and causes:
 
-A stricter reading of the kit's antenna deck, which leaves diode protection
-out of its count, was run once on the top's GDS and found one net over the
-limit (`scan_en` of `u_slice3`, a ratio of 633 against 200 on the hold cell at
-that slice pin), listed in `signoff/pending` and not yet repaired. The sign-off
-command's own antenna check passes.
+- Top utilization at placement is 65.3% against 52% (539,002 um2 of cells
+  over 825,868 um2 of core beside the slices and the keep-out). At 52% the
+  depth-6 top needs a die of about 4,180,000 um2, over the die-area limit of
+  4,090,000 um2, which was set for the top at depth 2. The tallest strip
+  that the limit allows gave 58.6% and a `hclk` tree over the insertion and
+  skew targets (`runs/top_depth_six.rst`).
+- Flat timing, from the depth-2 top of release-1.1-thirteenth: 14 of 168
+  slice port groups differ from the hierarchical reading by more than
+  0.040 ns (the slices' resets in shift, `ev_valid` and `scan_in`). It has
+  not yet run on the depth-6 top.
 
-The kit's extra DRC rules are not run at the top (`[decks] extra_rules =
-false`, printed by every run): two of their decks ran on the whole die for
-nearly three hours without ending. The slice's runs include them; the top's
-own logic has not been checked against them.
+**Known weaknesses.**
 
-`QUEUE_DEPTH` is 2, the value that the specification's sizing rule gives; it
-loses 1.9e-4 of events with random bins and 3.0e-2 with Poisson arrivals at
-3.2 events per hclk cycle, and none in the rotation workload (Specification,
-section Data flow and latency), a known weakness of the chosen depth, which
-misses the requirement of no drops in spread traffic. The
-mutation check leaves four survivors that no test of the specified behaviour
-can see (`runs/bench_mutants.rst`).
+- Poisson arrivals at 3.2 events per `hclk` cycle lose 2.3e-4 of events at
+  depth 6, and some at every depth of the accepted range (cycle model, ten
+  runs of 10^6 cycles).
+- In the cycle model's random runs a queue of depth 6 held six events, so
+  the depth has no entry to spare, although no event met a full queue.
+- The mutation check leaves five survivors at the top: four that no test of
+  the specified behaviour can see, and one in queue entry 4 that writes only
+  the bin of an empty entry (`runs/bench_mutants.rst`).
+- The kit's extra DRC rules are not run at the top in sign-off
+  (`[decks] extra_rules = false`, printed by every run), since two of their
+  decks ran on the whole die for nearly three hours without ending. The
+  slice's runs include them.
 
-The RTL is frozen at commit 6d569fe. From there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit: the
-depth and the register-file split name theirs.
+The RTL is frozen at commit 6d569fe. From there on an RTL change names its
+reason in its commit: the register-file split a report, the queue depth the
+failing random-bin workload.
+
+**ECO scripts.** `flow/tcspc_top/eco.tcl` (`make top-eco`, flow variant
+`eco`) is the repair stage written for the routed top of run top-routed on
+the first outline (`runs/top_eco.rst`). The current layout does not need it.
+It stays outside `make signoff` and CI, and it runs at commit 4b7fb70.
+
+Release 1.0 is tagged `v1.0`: `make signoff` on a fresh clone of commit
+da103a3 (run release-1.0, `runs/release_1_0.rst`), on the second outline
+at `QUEUE_DEPTH` 2, which drops events in spread traffic with random bins.
 
 ## Targets and measured results
 
-Every figure below comes from run `release-1.0` (sign-off, the project's
-checks and the hold-fix summary), except the function figures, which come
-from the bench in that run and from CI on commit c73c387, and the latency,
-from its unit bench. Every run is recorded in `runs/`.
+Every figure below comes from run release-1.2-first (sign-off, the project's
+checks and the hold-fix summary), except the losses, which come from the
+cycle model, and the latency, from its unit bench. Every run is recorded in
+`runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | events per hclk cycle, spread traffic | 3.2 at least | 3.2 | bench, test=workload |
-| dropped events, spread traffic (rotation workload) | 0 | 0 | bench, test=workload |
+| dropped events, spread traffic, rotation and random bins | 0 | 0 of 192,000 random-bin events, 0 in rotation | bench, test=workload |
+| losses at `QUEUE_DEPTH` 6, random bins / Poisson | stated | 0 / 2.3e-4 | cycle model, ten runs of 10^6 cycles |
 | events per cycle aimed at one bank | 0.99 at least | 1.0 | bench, test=one_bank |
 | page drain with `ro_ready` high (oclk cycles) | 2048 at most | 2048 | bench, test=drain |
-| losses at `QUEUE_DEPTH` 2, random bins / Poisson (known weakness) | stated | 1.9e-4 / 3.0e-2 | cycle model, ten runs of 10^6 cycles |
 | latency, TDC port to SRAM write (hclk cycles) | 14 at most | 11 | `tb/unit/latency_tb.sv` |
-| sign-off, slice / top | SIGNOFF PASS | PASS / PASS (`--record`), release bars in the table above | `signoff run` |
-| setup slack, slow corner, OCV, func, slice / top (ns) | 0 at least | +0.635 / +0.240 | sign-off |
-| setup slack, shift, slice / top (ns) | 0 at least | +12.130 / +13.162 | sign-off |
+| sign-off, slice / top | SIGNOFF PASS | PASS (`--record`) / not signed off, `slack` and `clocks` fail (listed misses) | `signoff run` |
+| setup slack, slow corner, OCV, func, slice / top (ns) | 0 at least | +0.635 / -0.032 on 1 of 10,875 endpoints (listed miss) | sign-off |
+| setup slack, shift, slice / top (ns) | 0 at least | +12.130 / +14.237 | sign-off |
 | hold slack, slow / typical / fast, slice (ns) | 0 at least | +0.342 / +0.188 / +0.093 | sign-off |
-| hold slack, slow / typical / fast, top (ns) | 0 at least | +0.176 / +0.118 / +0.050 | sign-off |
-| clock slew, typical corner, slice / top (ps) | 150 at most | 106 / 117 | sign-off |
-| slice clock skew, hclk / tclk, slow (ns) | 0.6 at most | 0.224 / 0.238 | `clock_report.sh` |
-| top clock skew, hclk / tclk, slow (ns) | 0.6 at most | 0.654 / 0.666 (listed miss) | `clock_report.sh` |
-| insertion, slow, max: slice / top from its ports (ns) | 2.7 / 5.1 at most | 1.315 / 4.880 | `clock_report.sh` |
-| hclk against tclk at crossing pairs, slice / top (ns) | 0.5 at most | 0.127 / 0.125 | `clock_report.sh` |
-| hold buffers, slice / top (share of cell area) | 8% / 10% at most | 4.91% (665) / 1.76% (506) | `hold_buffers.sh`, `doc/hold_fix.rst` |
-| static IR drop, slice / top | 2.0% / 1.0% at most | 0.10% / 0.10% | sign-off |
-| DRC, LVS, antennas, routing, equivalence, crossings | clean | clean at both levels (extra DRC rules at the slice only) | sign-off |
-| utilization at placement, slice / top | 52% | 51.9% / 46.3% (listed miss) | `check_floorplan.py`, `check_floorplan_top.py` |
-| die area, slice / top (um2) | 760,000 / 4,090,000 at most | 758,936 / 4,064,735 | sign-off goals |
-| die aspect ratio | about 2.5:1 | 2.49:1, 3,181.44 x 1,277.64 um | `check_floorplan_top.py` |
-| channels between slices (um) | 40 at most | 20.16 | `check_floorplan_top.py` |
-| scan chains, shift through every chain | all | 2 of 2 (slice); 8 of 8 (top) | `scan_flush.sh`, `scan_flush_top.sh` |
-| control outputs known after reset, four-state | all | 3 of 3 runs | `xcheck.sh` |
-| flat timing across both levels | met, and within 0.040 ns of each level | setup +0.132, hold +0.061; 42 of 168 slice port groups over the margin (listed miss) | `flat_timing.sh` |
-| power, workload, slice / top (mW) | reported | 12.85 / 80.00 | sign-off |
-| mutants caught (all / control), top | 85% / 70% | 28 of 30 / 18 of 20 | sign-off |
-| coverage, lines and branches, top | 90% | 99.3% / 99.3% | sign-off |
+| hold slack, slow / typical / fast, top (ns) | 0 at least | +0.207 / +0.124 / +0.072 | sign-off |
+| clock slew, typical corner, slice / top (ps) | 150 at most | 106.5 / 175.6 on 2 of 4,879 clock pins (listed miss) | sign-off |
+| static IR drop, slice / top | 2.0% / 1.0% at most | 0.10% / 0.45% | sign-off |
+| DRC, LVS, antennas, routing, equivalence, crossings | clean | slice clean (extra DRC rules included); top: antennas, routing, equivalence and crossings pass, DRC and LVS had not ended when this was written | sign-off |
+| utilization at placement, slice / top | 52% | 51.9% (CI) / 65.3% (listed miss, run top-depth-six) | `check_floorplan.py`, `check_floorplan_top.py` |
+| die area, slice / top (um2) | 760,000 / 4,090,000 at most | 758,936 / 3,969,744 | sign-off goals (slice), `check_floorplan_top.py` (top-depth-six) |
+| die aspect ratio | about 2.5:1 | 2.54:1, 3,172.80 x 1,251.18 um | `check_floorplan_top.py` (top-depth-six) |
+| channels between slices (um) | 40 at most | 12.96 | `check_floorplan_top.py` (top-depth-six) |
+| mutants caught (all / control), top | 85% / 70% | 27 of 30 / 18 of 20 | sign-off `--only` on the bench of commit 8032935 |
+| coverage, lines and branches, top | 90% | 99.33% / 99.29% | the same run |
+| clock skew, insertion and crossing pairs; hold buffers; scan chains; four-state reset; flat timing | as in the specification | not yet run on the depth-6 top | `clock_report.sh`, `hold_buffers.sh`, `scan_flush*.sh`, `xcheck.sh`, `flat_timing.sh` |
 
 ## Repository
 
@@ -245,8 +187,11 @@ beside the slice flow of run release-1.1-second, gave 12 passed, 0 failed in
 in 21 min 38 s. Commit 91d60f3, from a fresh clone with an empty HOME and
 `CI_JOBS=6` beside the flow of run release-1.1-eleventh, gave 12 passed,
 0 failed in 9 min 7 s, and commit 31f17de, in the same way beside the flow of
-run release-1.1-twelfth, 12 passed, 0 failed in 8 min 12 s. The step times below are those of commits c73c387
-and 91d60f3.
+run release-1.1-twelfth, 12 passed, 0 failed in 8 min 12 s. Commit 0fbea7d,
+whose bench adds 60,000 `hclk` cycles of random bins to the workload run,
+gave 12 passed, 0 failed in 13 min 5 s in the same way beside the top's
+detailed routing in run release-1.2-first. The step times below are those of
+commits c73c387 and 91d60f3.
 
 | step | lane | seconds, c73c387 | seconds, 91d60f3 |
 |---|---|---|---|
