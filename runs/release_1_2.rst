@@ -87,6 +87,22 @@ clock slew, typ             175.6 ps (2 pins)                       106.5 ps
 VDD drop                    0.45%                                   0.10%
 ==========================  ======================================  ======================
 
-When this record was written (05:15), the top's run in ``make signoff``
-and a ``--record`` run of the top on the same databases had passed 25
-checks and not yet ended, and the project's checks after them had not run.
+The top's run in ``make signoff`` ended at 05:11 with ``SIGNOFF FAIL
+tcspc_top (not signed off): 26 passed; failed: lvs, slack, clocks, levels,
+record``. Besides the two misses above, ``lvs`` and ``levels`` found no
+passing run of the slice (``no run of its own has judged this GDS``), since
+the slice's run had failed on ``record`` and its ``--record`` run was
+rewriting that folder meanwhile, and ``record`` failed on the figures that
+the new top moves (cell area 581,201 against 456,271 um2, 27,993 synthesized
+cells against 21,856, setup, wire length, endpoints). Power reads 38.85 mW
+against 79.54 mW: it is averaged over the whole workload run, whose
+random-bin part adds ring writes, read-backs and waits for pages, so it is
+not comparable with the rotation-only figure.
+
+``signoff run signoff/tcspc_top.toml --record``, started at 04:53 in the
+second clone after the slice's ``--record`` run had passed, found the
+slice's passing run and ended at 05:23 with ``SIGNOFF FAIL tcspc_top (not
+signed off): 28 passed; failed: clocks; open: slack``: ``lvs``, ``drc``,
+``levels`` and ``mutants`` (90% and 90%) pass, and it wrote the top's rows of
+``runs/signoff.csv``. The ``clocks`` row was added to ``signoff/pending``
+after it started.

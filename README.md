@@ -38,12 +38,19 @@ signed-off layout is that of release-1.1-thirteenth (commit d22ecc2), at
 |---|---|---|
 | `tcspc_slice` | whole run in `make signoff` | SIGNOFF FAIL on `record` alone: the bench's two new figures (`bench_random_events`, `bench_random_dropped_events`) were not yet in `runs/signoff.csv` |
 | `tcspc_slice` | `--record` on the same databases | SIGNOFF PASS, 29 passed, record written |
-| `tcspc_top` | whole run in `make signoff` | not signed off: `slack` and `clocks` fail (below); 22 checks had passed when this was written, and mutants, DRC, LVS, levels and record had not ended |
+| `tcspc_top` | whole run in `make signoff` | SIGNOFF FAIL, 26 passed: `slack` and `clocks` (below); `lvs` and `levels`, which found no passing run of the slice while the slice's run failed on `record` and its `--record` run rewrote that folder; `record`, whose figures moved with the new top |
+| `tcspc_top` | `--record` on the same databases, after the slice's `--record` run | SIGNOFF FAIL, 28 passed: `clocks` fails, `slack` open (listed); `lvs`, `drc`, `levels` and `mutants` pass; record written. With the `clocks` row now in `signoff/pending` the same result reads SIGNOFF OPEN |
 
 Its top, on sign-off's extraction: setup -0.032 ns at the slow corner in the
 functional mode on one of 10,875 endpoints (+14.237 ns in shift), hold
-+0.072 ns at the fast corner in both modes, static VDD drop 0.45%. The
-flow's own final report read +0.14 ns of setup. The slice is that of
++0.072 ns at the fast corner in both modes, static VDD drop 0.45%,
+581,201 um2 of cells, 27,993 cells from synthesis. The flow's own final
+report read +0.14 ns of setup. Power reads 38.85 mW, averaged over the whole
+workload run, which now holds the random-bin part with its ring writes and
+read-backs and the waits for its pages; release 1.1's 79.54 mW was averaged
+over the rotation part alone, so the figure is low and is not comparable.
+A power window on the rotation part (`traffic_start_ns` to `traffic_end_ns`)
+is not yet set. The slice is that of
 release 1.1: setup +0.635 ns, hold +0.093 ns, clock slew 106.5 ps, VDD drop
 0.10%, 220,972 um2 of cells, 12.81 mW.
 
@@ -59,10 +66,10 @@ The top is not signed off. Two checks of the sign-off command fail, each in
   150 ps.
 
 Both need a repeater or a split leaf, by a scripted ECO on the routed
-database or in the flow; neither is made yet. The project's own checks of
-`make signoff` (floorplan, clocks, hold buffers, strict antennas, flat
-timing, scan flush, reset check, hand-off constraints) run after the top's
-sign-off and had not run on this layout when this was written.
+database or in the flow; neither is made yet. Of the project's own checks,
+the clock reports and hold-buffer counts pass at both levels (top: `hclk`
+skew 0.477 ns, insertion at most 3.996 ns, hold buffers 0.20%), and the
+top's floorplan check fails on utilization alone. @@LATE2@@
 
 **Open.** These stand in `signoff/pending` with their figures and causes:
 
@@ -127,14 +134,19 @@ cycle model, and the latency, from its unit bench. Every run is recorded in
 | hold slack, slow / typical / fast, top (ns) | 0 at least | +0.207 / +0.124 / +0.072 | sign-off |
 | clock slew, typical corner, slice / top (ps) | 150 at most | 106.5 / 175.6 on 2 of 4,879 clock pins (listed miss) | sign-off |
 | static IR drop, slice / top | 2.0% / 1.0% at most | 0.10% / 0.45% | sign-off |
-| DRC, LVS, antennas, routing, equivalence, crossings | clean | slice clean (extra DRC rules included); top: antennas, routing, equivalence and crossings pass, DRC and LVS had not ended when this was written | sign-off |
+| DRC, LVS, antennas, routing, equivalence, crossings | clean | clean at both levels (extra DRC rules at the slice only; the top's LVS and DRC from its `--record` run) | sign-off |
 | utilization at placement, slice / top | 52% | 51.9% (CI) / 65.3% (listed miss, run top-depth-six) | `check_floorplan.py`, `check_floorplan_top.py` |
 | die area, slice / top (um2) | 760,000 / 4,090,000 at most | 758,936 / 3,969,744 | sign-off goals (slice), `check_floorplan_top.py` (top-depth-six) |
 | die aspect ratio | about 2.5:1 | 2.54:1, 3,172.80 x 1,251.18 um | `check_floorplan_top.py` (top-depth-six) |
 | channels between slices (um) | 40 at most | 12.96 | `check_floorplan_top.py` (top-depth-six) |
-| mutants caught (all / control), top | 85% / 70% | 27 of 30 / 18 of 20 | sign-off `--only` on the bench of commit 8032935 |
-| coverage, lines and branches, top | 90% | 99.33% / 99.29% | the same run |
-| clock skew, insertion and crossing pairs; hold buffers; scan chains; four-state reset; flat timing | as in the specification | not yet run on the depth-6 top | `clock_report.sh`, `hold_buffers.sh`, `scan_flush*.sh`, `xcheck.sh`, `flat_timing.sh` |
+| mutants caught (all / control), top | 85% / 70% | 90% / 90% | sign-off |
+| coverage, lines and branches, top | 90% | 99.33% / 99.29% | sign-off `--only` on the bench of commit 8032935 |
+| power, workload, slice / top (mW) | reported | 12.81 / 38.85 (the top's over the whole workload run, see above) | sign-off |
+| clock skew, hclk / tclk, slow, slice / top (ns) | 0.6 at most | 0.224 / 0.238, 0.477 / 0.482 | `clock_report.sh` |
+| insertion, slow, max: slice / top from its ports (ns) | 2.7 / 5.1 at most | 1.315 / 3.996 | `clock_report.sh` |
+| hclk against tclk at crossing pairs, slice / top (ns) | 0.5 at most | 0.127 / 0.094 | `clock_report.sh` |
+| hold buffers, slice / top (share of cell area) | 8% / 10% at most | 4.91% (665) / 0.20% (72) | `hold_buffers.sh` |
+| scan chains, four-state reset, flat timing | as in the specification | @@LATE@@ | `scan_flush*.sh`, `xcheck.sh`, `flat_timing.sh` |
 
 ## Repository
 
