@@ -69,7 +69,7 @@ Both need a repeater or a split leaf, by a scripted ECO on the routed
 database or in the flow; neither is made yet. Of the project's own checks,
 the clock reports and hold-buffer counts pass at both levels (top: `hclk`
 skew 0.477 ns, insertion at most 3.996 ns, hold buffers 0.20%), and the
-top's floorplan check fails on utilization alone. The strict antenna reading, flat timing, scan flush, reset check and hand-off constraints check had not ended when this was written.
+top's floorplan check fails on utilization alone. The stricter antenna reading finds no marker at either level. Flat timing was still running when this was written, and the scan flush, reset check and hand-off constraints check, which follow it, had not run.
 
 **Open.** These stand in `signoff/pending` with their figures and causes:
 
@@ -146,7 +146,7 @@ cycle model, and the latency, from its unit bench. Every run is recorded in
 | insertion, slow, max: slice / top from its ports (ns) | 2.7 / 5.1 at most | 1.315 / 3.996 | `clock_report.sh` |
 | hclk against tclk at crossing pairs, slice / top (ns) | 0.5 at most | 0.127 / 0.094 | `clock_report.sh` |
 | hold buffers, slice / top (share of cell area) | 8% / 10% at most | 4.91% (665) / 0.20% (72) | `hold_buffers.sh` |
-| scan chains, four-state reset, flat timing | as in the specification | not ended when this was written | `scan_flush*.sh`, `xcheck.sh`, `flat_timing.sh` |
+| scan chains, four-state reset, flat timing | as in the specification | not ended when this was written (flat timing running) | `scan_flush*.sh`, `xcheck.sh`, `flat_timing.sh` |
 
 ## Repository
 
