@@ -69,7 +69,7 @@ Both need a repeater or a split leaf, by a scripted ECO on the routed
 database or in the flow; neither is made yet. Of the project's own checks,
 the clock reports and hold-buffer counts pass at both levels (top: `hclk`
 skew 0.477 ns, insertion at most 3.996 ns, hold buffers 0.20%), and the
-top's floorplan check fails on utilization alone. The stricter antenna reading finds no marker at either level. Flat timing was still running when this was written, and the scan flush, reset check and hand-off constraints check, which follow it, had not run.
+top's floorplan check fails on utilization alone. The stricter antenna reading finds no marker at either level. The scan flush (2 of 2 and 8 of 8 chains), the four-state reset check and the hand-off constraints check pass. Flat timing fails: flat setup -0.063 ns at the slow corner in the functional mode, hold +0.072 ns, and 36 of 168 slice port groups differ from the hierarchical reading by more than 0.040 ns. `make signoff` ended with 13 of 17 steps passing (both sign-off runs, the top's floorplan and flat timing failing) at 05:44.
 
 **Open.** These stand in `signoff/pending` with their figures and causes:
 
@@ -79,10 +79,11 @@ top's floorplan check fails on utilization alone. The stricter antenna reading f
   4,090,000 um2, which was set for the top at depth 2. The tallest strip
   that the limit allows gave 58.6% and a `hclk` tree over the insertion and
   skew targets (`runs/top_depth_six.rst`).
-- Flat timing, from the depth-2 top of release-1.1-thirteenth: 14 of 168
-  slice port groups differ from the hierarchical reading by more than
-  0.040 ns (the slices' resets in shift, `ev_valid` and `scan_in`). It has
-  not yet run on the depth-6 top.
+- Flat timing on the depth-6 top: setup -0.063 ns at the slow corner, and 36
+  of 168 slice port groups differ from the hierarchical reading by more than
+  0.040 ns, against 14 on the depth-2 top of release-1.1-thirteenth. The new
+  groups (such as `u_slice3/tdc_time` and `tdc_dither`, 0.05 to 0.06 ns)
+  were not yet analysed.
 
 **Known weaknesses.**
 
@@ -146,7 +147,9 @@ cycle model, and the latency, from its unit bench. Every run is recorded in
 | insertion, slow, max: slice / top from its ports (ns) | 2.7 / 5.1 at most | 1.315 / 3.996 | `clock_report.sh` |
 | hclk against tclk at crossing pairs, slice / top (ns) | 0.5 at most | 0.127 / 0.094 | `clock_report.sh` |
 | hold buffers, slice / top (share of cell area) | 8% / 10% at most | 4.91% (665) / 0.20% (72) | `hold_buffers.sh` |
-| scan chains, four-state reset, flat timing | as in the specification | not ended when this was written (flat timing running) | `scan_flush*.sh`, `xcheck.sh`, `flat_timing.sh` |
+| scan chains, shift through every chain | all | 2 of 2 (slice); 8 of 8 (top) | `scan_flush.sh`, `scan_flush_top.sh` |
+| control outputs known after reset, four-state | all | 3 of 3 runs | `xcheck.sh` |
+| flat timing across both levels | met, and within 0.040 ns of each level | setup -0.063, hold +0.072; 36 of 168 slice port groups over the margin (listed miss) | `flat_timing.sh` | `scan_flush*.sh`, `xcheck.sh`, `flat_timing.sh` |
 
 ## Repository
 
