@@ -106,3 +106,22 @@ signed off): 28 passed; failed: clocks; open: slack``: ``lvs``, ``drc``,
 ``levels`` and ``mutants`` (90% and 90%) pass, and it wrote the top's rows of
 ``runs/signoff.csv``. The ``clocks`` row was added to ``signoff/pending``
 after it started.
+
+``make signoff`` ended at 05:44 with ``13 passed, 4 failed`` (rc 2):
+
+==========================  ========  ==================================================
+step                        verdict   reading
+==========================  ========  ==================================================
+signoff-slice               FAIL      record alone (two new bench figures)
+signoff-top                 FAIL      slack, clocks, lvs, levels, record (above)
+floorplan-slice             PASS      51.9%
+floorplan-top               FAIL      utilization 65.3% against 52 +- 1
+clocks, hold buffers        PASS      top hclk skew 0.477 ns, insertion 3.996 ns, 0.20%
+strict-antenna, both        PASS      no marker (top 1,007 s)
+hold-fix-summary, tables    PASS      written again
+flat-timing                 FAIL      setup -0.063 ns (func, slow), 36 of 168 groups
+                                      over 0.040 ns
+scan-slice, scan-top        PASS      2 of 2 and 8 of 8 chains
+reset-xcheck                PASS      3 of 3
+handoff-constraints         PASS      loads to its end, ``scan_en`` at 0
+==========================  ========  ==================================================
